@@ -25,21 +25,61 @@
     "rtl/llc_tag.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "llc_tag_tb",
-    "files": ["tb/llc_tag_model.sv", "tb/llc_tag_tb.sv"],
+    "files": [
+      "tb/llc_tag_model.sv",
+      "tb/llc_tag_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=reset_mid +seed=2",
+      "+test=reset_edge +seed=3",
+      "+test=forward +seed=4",
+      "+test=errors +seed=5",
+      "+test=victim_hold +seed=6",
+      "+test=opcodes +seed=7",
+      "+test=contend +seed=8",
+      "+test=config +seed=9",
+      "+test=train +seed=10",
+      "+test=random +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/llc_tag_model.sv",
-  "macros": ["fakeram7_2048x39", "fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_lookup_interval_cycles", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookup_interval_cycles",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -362,6 +362,8 @@ and its data goes to memory outside the block.
 A fill is handled in this order:
 
 1. With the bypass bit set, or an INVALID or unused state, nothing is installed.
+   The fill still reads its set, so it corrects and reports tag errors like any
+   other fill.
 2. If a valid, unpoisoned way of the set already holds the line, that way keeps its
    data and age, and its state becomes the fill's state with the dirty bit ORed in
    from the old state. No victim record and no bank command follow.
@@ -494,7 +496,7 @@ Configuration registers
      - error-injection mask, codeword bits [31:0]
    * - 7
      - INJECT_HIGH
-     - [12:0]
+     - [12:8], [6:0]
      - 0
      - mask bits [38:32] in [6:0], way in [11:8], armed in [12]
    * - 8
@@ -517,10 +519,12 @@ bit set plants a correctable error, and one with two bits set an uncorrectable o
 The outcome of other masks is not specified. A way is written only when its entry
 changes, is corrected or is poisoned.
 
-The injected error reaches the macro only. An operation of the same set that is
-accepted two or four cycles after the injecting operation takes that entry by
-forwarding, so it sees the entry without the error. The first operation of the set
-accepted six or more cycles after it reads the error from the macro.
+The injected error reaches the macro only. An operation takes all entries of its
+set from the newest operation of the same set accepted two or four cycles before
+it, when there is one, and otherwise reads them from the macros. Such forwarding
+passes along a chain of operations, so only an operation that reads the set from
+the macros sees the injected error. If an operation of the chain rewrites the way
+first, the error is gone.
 
 A CONFIG takes effect for every operation accepted after it and for none accepted
 before it. To make that so, the block accepts no request or fill in the four
@@ -550,9 +554,12 @@ valids sampled one edge earlier: with both waiting the two ports take turns, wit
 one waiting it is served, and with neither ``req_ready`` is offered.
 
 A ready is also held low while the queue that the operation may use has no room
-left. Each operation in flight keeps a place: a request one place in the response
+left. The port is chosen first, so when the chosen port lacks room neither ready is
+offered. Each operation in flight keeps a place: a request one place in the response
 queue and one in the victim queue, a fill two places in the victim queue. Both
-queues hold four items.
+queues hold four items, counting the output register. A place that an operation
+does not use is returned at its E5, or at E6 for a fill's second place, and a place
+freed by a transfer at an edge counts for the ready loaded at that edge.
 
 Counted from the accepting edge E0 of an uncontended operation:
 
@@ -571,9 +578,12 @@ Counted from the accepting edge E0 of an uncontended operation:
    * - response
      - E5
      - E6
-   * - victim record, and the error report after it
-     - E5, E6
-     - E6, E7
+   * - victim record
+     - E5
+     - E6
+   * - error report of a fill
+     - E6
+     - E7
 
 So a hit gives its bank command 5 cycles after acceptance and its response 6 cycles
 after. Responses leave in acceptance order, and victim records in the order they are

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time from the requirements and
+the plan alone, by working concrete cases through it. Every finding below held for
+the plan as it then stood. The table gives the failing case, its severity, the fix
+now in the specification and the test or run that covers it. Bench runs are named
+by their ``+test`` argument (doc/verification.rst). Model runs are in doc/models.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 14 ways the macros need 438.6 um of row with 22 um channels, more than
+       the 426.6 um core. At 13 ways the unpaired macro has no place.
+     - serious
+     - Channel width follows from the outline for the chosen ``WAYS`` (18 um fits 10
+       to 14). An odd last macro stands at the east end with its own channel.
+     - ``scripts/check_floorplan.tcl`` in CI, the floorplan run at the chosen
+       ``WAYS``
+   * - R2
+     - A way with a double-bit error is marked by operation A, but operation B takes
+       A's forwarded entries without the mark, evicts the way as a dirty victim under
+       a wrong address, or A writes it back with fresh check bits as valid.
+     - serious
+     - A poison bit travels with each way and forwarded entry. A poisoned way is never
+       hit or victim, is rewritten INVALID in the same write slot and is reported.
+       An injection register plants errors through the ports.
+     - bench ``errors``, pipeline model
+   * - R3
+     - With ``victim_ready`` low, a fill evicts dirty line L, then a READ of L misses
+       and is answered while L's record is still queued, so L is refetched stale.
+     - serious
+     - Each request's line is compared with the queued victims, and a matching
+       response waits until the victim has been taken.
+     - bench ``victim_hold``, message model
+   * - R4
+     - With no requests every unit gate closes, so queue pointers and the sweep
+       counter see no edge in reset, and ``fill_ready`` can stay low for ever.
+     - serious
+     - Every gate enable includes the registered reset and the sweep flag. The
+       registers on the free clock are listed in doc/plan.rst.
+     - bench ``reset_mid``, gate-level simulation from random starts, four-state
+       simulation after reset
+   * - R5
+     - Two cores send READ with ID 5, and the data bank cannot tell the two commands
+       apart.
+     - serious if IDs are per core
+     - IDs are unique among the slice's transactions in flight, assigned by the mesh
+       stop, as doc/interface.rst states.
+     - bench assertion on IDs in flight, in every run
+   * - R6
+     - A WRITEBACK hit has no bank operation, so the data array keeps stale data.
+     - minor
+     - Bank operation WRITE_BACK. READ_VICTIM also serves an INVALIDATE of a dirty
+       line.
+     - bench ``opcodes``
+   * - R7
+     - Both readies high before one read slot accept two operations, one of which
+       must then wait.
+     - minor
+     - Exactly one ready before each read slot, from a turn bit and valids
+       registered one edge earlier.
+     - bench ``contend``, latency figures of ``workload``
+   * - R8
+     - A transfer is accepted at the first edge at which ``rst_n`` is sampled low.
+     - minor
+     - The block's reset is the registered ``rst_n``. Readies fall after that edge,
+       and a transfer taken at it is discarded with all in flight.
+     - bench ``reset_edge``
+   * - R9
+     - Hold buffers on about 2,000 macro inputs could exceed 10% of the cell area.
+     - minor
+     - A weight write repeats the weight in all slots behind eight slot enables, hold
+       delay is shared ahead of fan-outs, and macro clock pins arrive no later than
+       their launching flops.
+     - hold-buffer area script on each routed run
+   * - R10
+     - The IR budget treats the chip's M8 straps as ideal.
+     - minor
+     - None. The 3% limit is held at the block's M7 feed points under an assumed M8
+       strap every 20 um, as doc/integration.rst states.
+     - sign-off IR check with those sources
+   * - S1
+     - Two READs of absent line X are both accepted before either fill returns. Both
+       fills install X, in ways 2 and 5, and a later WRITEBACK updates only one copy.
+     - serious
+     - The mesh stop sends no request for a line whose miss is outstanding. A fill
+       also compares its line with the set, forwarded entries included, and if it is
+       present only merges the state, with no victim and no WRITE_FILL.
+     - bench ``opcodes`` (repeated fill of a present line), message model
+   * - S2
+     - An INVALIDATE of dirty X is answered before its own victim is taken, because
+       the victim-queue compare in S2 runs before X becomes a victim in S3. A READ two
+       cycles after a fill that evicts X misses the fill's record in the same way.
+     - serious
+     - The compare runs in S4, after older records are queued, and an INVALIDATE's
+       response always waits for its own dirty victim.
+     - bench ``victim_hold``, pipeline model
+   * - S3
+     - A fill in transit reinstalls a line that an INVALIDATE has already removed, and
+       nothing on the west interface tells miss handling.
+     - serious
+     - The ordering is given to the mesh stop: a request for a line whose miss is
+       outstanding, an INVALIDATE included, is held until the fill is accepted.
+     - message model, bench stimulus rule checked in every run
+   * - S4
+     - A fill in a full set with a poisoned way must send its dirty victim and an error
+       report, two items, but one queue place was reserved.
+     - serious
+     - Two victim records, the victim first, then an error report with a mask of the
+       poisoned ways. A fill reserves two places.
+     - bench ``errors`` (full set with a dirty victim)
+   * - S5
+     - Training writes slot 2 of row 5 while a prediction reads slot 6 of the same
+       row, so the other slots come from the macro during a write of the row, which a
+       two-port memory does not guarantee. The old-row simulation model hides it.
+     - serious
+     - The weight table model returns unknown data for a read and write of one row at
+       one edge, and the prediction takes the whole written row by forwarding.
+     - bench ``train``, pipeline model
