@@ -29,9 +29,10 @@ by their ``+test`` argument (doc/verification.rst). Model runs are in doc/models
        A's forwarded entries without the mark, evicts the way as a dirty victim under
        a wrong address, or A writes it back with fresh check bits as valid.
      - serious
-     - A poison bit travels with each way and forwarded entry. A poisoned way is never
-       hit or victim, is rewritten INVALID in the same write slot and is reported.
-       An injection register plants errors through the ports.
+     - A poison bit travels with each way from S2 to S4. A poisoned way is never hit
+       or victim, is rewritten INVALID in the same write slot and is reported.
+       Forwarded entries are the rewritten ones, so a later operation sees an
+       invalid way. An injection register plants errors through the ports.
      - bench ``errors``, pipeline model
    * - R3
      - With ``victim_ready`` low, a fill evicts dirty line L, then a READ of L misses
@@ -105,11 +106,15 @@ by their ``+test`` argument (doc/verification.rst). Model runs are in doc/models
      - bench ``victim_hold``, pipeline model
    * - S3
      - A fill in transit reinstalls a line that an INVALIDATE has already removed, and
-       nothing on the west interface tells miss handling.
+       nothing on the west interface tells miss handling. The message model showed
+       the same gap between a miss's acceptance and its response, and a WRITEBACK
+       there lets the fill install stale data.
      - serious
-     - The ordering is given to the mesh stop: a request for a line whose miss is
-       outstanding, an INVALIDATE included, is held until the fill is accepted.
-     - message model, bench stimulus rule checked in every run
+     - The ordering is given to the mesh stop: from the acceptance of a READ or
+       READ_UNIQUE that misses until its fill is accepted, no request for the line
+       is accepted.
+     - message model, bench run ``model_cases``, stimulus rule asserted in every
+       run
    * - S4
      - A fill in a full set with a poisoned way must send its dirty victim and an error
        report, two items, but one queue place was reserved.

@@ -77,9 +77,12 @@ Duties of the neighbours
 
 - The mesh stop assigns transaction IDs so that no two transactions in flight at the
   slice share one.
-- The mesh stop sends no request for a line whose miss is outstanding, from the miss
-  response until the fill of that line is accepted. An INVALIDATE of such a line is
-  held back until then.
+- The mesh stop has no request for a line accepted while a READ or READ_UNIQUE of
+  that line is outstanding as a miss, from its acceptance until its fill is
+  accepted. An INVALIDATE or WRITEBACK of such a line is held back until then.
+- Miss handling takes victim records whether or not it can send a fill. A
+  ``victim_ready`` that waits for ``fill_ready`` can stop both channels, because a
+  fill needs two free places in the victim queue.
 - Miss handling echoes the bypass and insertion age of the miss response in the
   fill.
 - The data arrays accept a command in every cycle. A READ_VICTIM always comes before

@@ -161,10 +161,13 @@ register number and [36] the write flag (1 writes, 0 only reads).
 
 The mesh stop assigns transaction IDs. No two transactions in flight at the slice
 share an ID, counting a request from its acceptance until its response is taken
-and, for a miss, until its fill is accepted. The mesh stop also never sends a
-request for a line while a miss of that line is outstanding, that is, between the
-response that reports the miss and the acceptance of its fill. The block does not
-check either rule.
+and, for a miss, until its fill is accepted.
+
+The mesh stop also never has a request for a line accepted while a READ or
+READ_UNIQUE of that line is outstanding as a miss, counting from the acceptance of
+that READ or READ_UNIQUE until its fill is accepted. It learns of the miss only from
+the response, so it holds a second request for a line until the first is answered,
+unless it knows that the first will hit. The block checks neither rule.
 
 Response
 --------
@@ -602,8 +605,10 @@ Same set in flight
 
 Same line as a queued victim
    The response of a request is held until every victim record of the same line
-   that was queued before it, or made by the request itself, has been taken by miss
-   handling. Later responses wait behind it. A dirty line that is invalidated is
+   that an operation accepted before it made, or that the request itself made, has
+   been taken by miss handling. This includes a record that is loaded after the
+   request was accepted, such as the dirty victim of a fill accepted two cycles
+   earlier. Later responses wait behind it. A dirty line that is invalidated is
    therefore always taken from the victim channel before the INVALIDATE is answered.
 
 Request and fill on one read slot
@@ -627,9 +632,10 @@ Two misses of one line
    second finds the line present and only merges the state, so the line is never
    held twice.
 
-Fill in transit and INVALIDATE
+Fill in transit and INVALIDATE or WRITEBACK
    The mesh stop holds back any request for a line whose miss is outstanding, so
-   an INVALIDATE cannot overtake a fill of its line.
+   an INVALIDATE cannot be answered before the fill that would bring the line back,
+   and a WRITEBACK cannot reach memory ahead of the fetch of the old data.
 
 Reset and the clearing sweep
 ----------------------------
