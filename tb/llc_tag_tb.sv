@@ -1,0 +1,1920 @@
+// LLC tag block testbench
+
+`timescale 1ns/1ps
+
+module llc_tag_tb;
+  import llc_tag_model_pkg::*;
+
+  // ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic        req_valid = 1'b0;
+  logic        req_ready;
+  logic [79:0] req_flit = '0;
+  logic        rsp_valid;
+  logic        rsp_ready = 1'b0;
+  logic [63:0] rsp_data;
+  logic        fill_valid = 1'b0;
+  logic        fill_ready;
+  logic [63:0] fill_data = '0;
+  logic        victim_valid;
+  logic        victim_ready = 1'b0;
+  logic [55:0] victim_data;
+  logic        bank_cmd_valid;
+  logic [23:0] bank_cmd;
+
+  llc_tag dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_flit       (req_flit),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_data      (fill_data),
+    .victim_valid   (victim_valid),
+    .victim_ready   (victim_ready),
+    .victim_data    (victim_data),
+    .bank_cmd_valid (bank_cmd_valid),
+    .bank_cmd       (bank_cmd)
+  );
+
+  typedef struct {
+    bit [63:0] data;
+    bit [79:0] flit;
+    longint    accepted;
+    longint    earliest;
+    longint    depends;
+    int        step;
+  } expected_response_t;
+
+  typedef struct {
+    bit [55:0] data;
+    longint    accepted;
+    longint    made;
+    longint    seq;
+    bit        second;
+  } expected_victim_t;
+
+  typedef struct {
+    bit        is_fill;
+    bit [79:0] flit;
+    int        gap;
+    int        id;
+    int        number;
+  } step_t;
+
+  typedef struct {
+    bit [63:0] data;
+    longint    due;
+  } pending_fill_t;
+
+  // run settings
+  string  test_name = "workload";
+  int     seed = 1;
+  real    period_ns = 1.0;
+  string  selftest = "";
+  longint edge_limit = 60000;
+
+  // time and failures
+  longint edge_count = 0;
+  longint current_edge = 0;
+  int     failures = 0;
+  bit     finished = 1'b0;
+
+  llc_tag_model model;
+
+  // expected outputs
+  expected_response_t rsp_expected [$];
+  expected_victim_t   victim_expected [$];
+  bit [23:0]          command_expected [longint];
+  longint             command_accepted [longint];
+  longint             victim_taken_edge [longint];
+  longint             victim_seq_next = 0;
+  longint             last_response_taken = NEVER;
+  longint             last_victim_taken = NEVER;
+  longint             last_victim_seq = -1;
+
+  // transaction ID and ordering checks on the stimulus
+  bit        check_inflight [128];
+  bit        check_miss [128];
+  bit [37:0] check_miss_line [128];
+  int        outstanding_line [bit [37:0]];
+
+  // stimulus allocation
+  bit        id_busy [128];
+  bit [79:0] id_flit [128];
+  bit        locked_line [bit [37:0]];
+  int        fill_state_override [bit [37:0]];
+
+  // driver state
+  step_t          seq [$];
+  pending_fill_t  fills [$];
+  bit [63:0]      held_fills [$];
+  bit             req_presented = 1'b0;
+  bit             req_from_seq = 1'b0;
+  int             req_step = -1;
+  bit             fill_presented = 1'b0;
+  bit             fill_from_seq = 1'b0;
+  int             fill_step = -1;
+  int             step_number = 0;
+  llc_tag_model_pkg::result_t step_result [int];
+  longint         step_edge [int];
+
+  // traffic settings
+  bit     random_traffic = 1'b0;
+  bit     auto_fill = 1'b1;
+  int     fill_delay_min = 0;
+  int     fill_delay_max = 3;
+  int     fill_spacing = 0;
+  int     rsp_ready_percent = 100;
+  int     victim_ready_percent = 100;
+  bit     rsp_ready_low = 1'b0;
+  bit     victim_ready_low = 1'b0;
+  int     mix_read = 45;
+  int     mix_read_unique = 15;
+  int     mix_writeback = 15;
+  int     mix_invalidate = 10;
+  int     mix_config = 0;
+  int     mix_reserved = 0;
+  int     present_percent = 60;
+  int     config_registers [$];
+  int     hot_sets [$];
+  bit [26:0] hot_tags [$];
+  bit [15:0] pcs [$];
+  bit [5:0]  offsets [$];
+  bit        wide_sets = 1'b0;
+
+  // reset control
+  bit     reset_request = 1'b0;
+  int     reset_on_ready = 0;
+  int     reset_length = 1;
+  int     reset_left = 0;
+  bit     rst_prev = 1'b1;
+  longint reset_r0 = NEVER;
+  longint reset_h0 = NEVER;
+  bit     in_reset_window = 1'b1;
+  bit     sweep_waiting = 1'b0;
+  bit     outputs_trusted = 1'b0;
+  int     resets_done = 0;
+  longint first_offer_edge = NEVER;
+  bit     first_access_pending = 1'b0;
+  int     discarded = 0;
+
+  // handshake history
+  bit     prev_req_valid = 1'b0;
+  bit     prev_fill_valid = 1'b0;
+  longint last_accept = NEVER;
+  longint last_fill_accept = NEVER;
+  longint last_config = NEVER;
+  int     req_wait = 0;
+  int     fill_wait = 0;
+
+  // queue places behind the readies
+  int     queue_places = 4;
+  longint place_returns [$];
+  int     held_responses = 0;
+  int     held_victims_fewest = 0;
+  int     held_victims_most = 0;
+  bit     turn_known = 1'b0;
+  bit     turn_fill = 1'b0;
+  int     missed_offers = 0;
+  int     n_no_room = 0;
+
+  // statistics
+  int     n_requests = 0;
+  int     n_fills = 0;
+  int     n_responses = 0;
+  int     n_victims = 0;
+  int     n_commands = 0;
+  int     n_hits = 0;
+  int     n_misses = 0;
+  int     n_configs = 0;
+  int     n_skips = 0;
+  int     n_trained = 0;
+  int     n_corrected = 0;
+  int     n_poisoned = 0;
+  int     n_held = 0;
+  int     n_both_waiting = 0;
+  int     n_dead = 0;
+  int     n_bypass = 0;
+  int     max_hit_command_latency = 0;
+  int     max_response_latency = 0;
+  int     uncontended_responses = 0;
+
+  // throughput window
+  bit     measuring = 1'b0;
+  longint measure_first = NEVER;
+  longint measure_last = NEVER;
+  int     measure_count = 0;
+  real    busy_start_ns = 0.0;
+  real    busy_end_ns = 0.0;
+  int     bubbles = 0;
+  int     bubbles_waiting = 0;
+  longint req_waiting_since = 0;
+
+  // pseudo-random numbers, independent of the simulator's own generator
+  bit [63:0] rng_state = 64'h9e3779b97f4a7c15;
+
+  function automatic bit [31:0] rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int rand_below(int n);
+    if (n <= 1) return 0;
+    return int'(rand32() % 32'(n));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return rand_below(100) < percent;
+  endfunction
+
+  function automatic real edge_ns(longint e);
+    return (real'(e) - 0.5) * period_ns;
+  endfunction
+
+  // Report one failure
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40) $display("BENCH FAIL test=%s cycle=%0d: %s", test_name, current_edge, message);
+    if (failures == 40) $display("further failures are counted only");
+  endfunction
+
+  function automatic string describe_response(bit [63:0] r);
+    return $sformatf("id=%0d op=%0d hit=%0d way=%0d state=%0d byp=%0d age=%0d dead=%0d sum=%0d corr=%0d unc=%0d poison=%h set=%h bad=%0d top=%h",
+                     r[6:0], r[10:7], r[11], r[15:12], r[18:16], r[19], r[21:20], r[22], $signed(r[31:23]),
+                     r[32], r[33], r[47:34], r[58:48], r[59], r[63:60]);
+  endfunction
+
+  function automatic string describe_victim(bit [55:0] v);
+    return $sformatf("line=%h state=%0d way=%0d cause=%0d id=%0d top=%0d", v[37:0], v[40:38], v[44:41], v[46:45],
+                     v[53:47], v[55:54]);
+  endfunction
+
+  function automatic string describe_command(bit [23:0] c);
+    return $sformatf("op=%0d way=%0d set=%h id=%0d", c[1:0], c[5:2], c[16:6], c[23:17]);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stimulus helpers
+
+  function automatic bit [43:0] make_address(int set, bit [26:0] line_tag, bit [5:0] offset);
+    return {line_tag, 11'(set), offset};
+  endfunction
+
+  function automatic bit [79:0] make_flit(bit [3:0] op, bit [43:0] address, bit [15:0] pc);
+    bit [79:0] f;
+    f[43:0] = address;
+    f[59:44] = pc;
+    f[63:60] = op;
+    f[70:64] = '0;
+    f[76:71] = 6'(rand32());
+    f[79:77] = 3'(rand32());
+    return f;
+  endfunction
+
+  function automatic bit [79:0] config_flit(int number, bit [31:0] value, bit write);
+    bit [43:0] a = '0;
+    a[31:0] = value;
+    a[35:32] = 4'(number);
+    a[36] = write;
+    a[43:37] = 7'(rand32());
+    return make_flit(OP_CONFIG, a, 16'(rand32()));
+  endfunction
+
+  function automatic int push_step(bit is_fill, bit [79:0] flit, int gap, int id);
+    step_t s;
+    s.is_fill = is_fill;
+    s.flit = flit;
+    s.gap = gap;
+    s.id = id;
+    s.number = step_number;
+    step_number++;
+    seq.push_back(s);
+    return s.number;
+  endfunction
+
+  function automatic int push_request(bit [3:0] op, bit [43:0] address, bit [15:0] pc, int gap = 2);
+    return push_step(1'b0, make_flit(op, address, pc), gap, -1);
+  endfunction
+
+  function automatic int push_config(int number, bit [31:0] value, bit write = 1'b1, int gap = 2);
+    return push_step(1'b0, config_flit(number, value, write), gap, -1);
+  endfunction
+
+  function automatic int push_fill(bit [63:0] data, int gap = 2);
+    return push_step(1'b1, {16'd0, data}, gap, -1);
+  endfunction
+
+  function automatic int allocate_id();
+    int start = rand_below(128);
+    for (int k = 0; k < 128; k++) begin
+      int id = (start + k) % 128;
+      if (!id_busy[id]) return id;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit [2:0] pick_fill_state(bit [37:0] line);
+    int roll;
+    if (fill_state_override.exists(line)) return 3'(fill_state_override[line]);
+    roll = rand_below(100);
+    if (roll < 45) return ST_SHARED_CLEAN;
+    if (roll < 72) return ST_EXCLUSIVE_CLEAN;
+    if (roll < 82) return ST_SHARED_DIRTY;
+    if (roll < 95) return ST_EXCLUSIVE_DIRTY;
+    case (rand_below(4))
+      0: return 3'b000;
+      1: return 3'b011;
+      2: return 3'b100;
+      default: return 3'b111;
+    endcase
+  endfunction
+
+  function automatic bit [63:0] make_fill(bit [37:0] line, bit [2:0] state, int id, bit bypass, bit [1:0] insert_age);
+    bit [63:0] d;
+    d[37:0] = line;
+    d[40:38] = state;
+    d[47:41] = 7'(id);
+    d[48] = bypass;
+    d[50:49] = insert_age;
+    d[63:51] = 13'(rand32());
+    return d;
+  endfunction
+
+  // Take a held fill of one line out of the held list
+  function automatic bit [63:0] take_held_fill(bit [37:0] line);
+    for (int k = 0; k < held_fills.size(); k++) begin
+      if (held_fills[k][37:0] == line) begin
+        bit [63:0] d = held_fills[k];
+        held_fills.delete(k);
+        return d;
+      end
+    end
+    fail($sformatf("bench: no held fill for line %h", line));
+    return '0;
+  endfunction
+
+  // Pick a random request for the traffic generator
+  function automatic bit generate_request(output bit [79:0] flit);
+    int roll = rand_below(100);
+    bit [3:0] op;
+    flit = '0;
+    if (roll < mix_config && config_registers.size() > 0) begin
+      int number = config_registers[rand_below(config_registers.size())];
+      bit [31:0] value;
+      case (number)
+        0, 1, 2: value = 32'(9'(rand_below(36) - 12));
+        3: value = 32'(rand_below(64));
+        4: value = 32'(rand_below(16) | (chance(70) ? 1 : 0));
+        5: value = chance(60) ? 32'd0 : 32'(rand_below(32));
+        6: value = (32'd1 << rand_below(32)) | (chance(50) ? 32'd1 << rand_below(32) : 32'd0);
+        7: value = 32'h1000 | 32'(rand_below(WAYS) << 8);
+        default: value = rand32();
+      endcase
+      flit = config_flit(number, value, chance(80));
+      return 1;
+    end
+    roll = rand_below(100);
+    if (roll < mix_reserved) begin
+      flit = make_flit(4'(5 + rand_below(11)), 44'({rand32(), rand32()}), 16'(rand32()));
+      return 1;
+    end
+    roll = rand_below(mix_read + mix_read_unique + mix_writeback + mix_invalidate);
+    if (roll < mix_read) op = OP_READ;
+    else if (roll < mix_read + mix_read_unique) op = OP_READ_UNIQUE;
+    else if (roll < mix_read + mix_read_unique + mix_writeback) op = OP_WRITEBACK;
+    else op = OP_INVALIDATE;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      int set = (wide_sets && chance(10)) ? rand_below(2048) : hot_sets[rand_below(hot_sets.size())];
+      bit [26:0] line_tag = hot_tags[rand_below(hot_tags.size())];
+      bit [43:0] address;
+      if (chance(present_percent)) begin
+        int start = rand_below(WAYS);
+        for (int k = 0; k < WAYS; k++) begin
+          int w = (start + k) % WAYS;
+          if (model.state[set][w] != ST_INVALID) begin
+            line_tag = model.tag[set][w];
+            break;
+          end
+        end
+      end
+      address = make_address(set, line_tag, offsets[rand_below(offsets.size())]);
+      if (locked_line.exists(address[43:6])) continue;
+      flit = make_flit(op, address, pcs[rand_below(pcs.size())]);
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Hand a miss to miss handling
+  function automatic void schedule_fill(int id, bit [37:0] line, bit [63:0] response);
+    bit [63:0] d = make_fill(line, pick_fill_state(line), id, response[19], response[21:20]);
+    if (auto_fill) begin
+      pending_fill_t p;
+      p.data = d;
+      p.due = current_edge + longint'(fill_delay_min + rand_below(fill_delay_max - fill_delay_min + 1));
+      fills.push_back(p);
+    end else begin
+      held_fills.push_back(d);
+    end
+  endfunction
+
+  // Forget everything in flight, as the block does at reset
+  function automatic void clear_stimulus();
+    for (int id = 0; id < 128; id++) begin
+      id_busy[id] = 0;
+      check_inflight[id] = 0;
+      check_miss[id] = 0;
+    end
+    outstanding_line.delete();
+    locked_line.delete();
+    fills.delete();
+    held_fills.delete();
+    seq.delete();
+    req_presented = 0;
+    req_from_seq = 0;
+    fill_presented = 0;
+    fill_from_seq = 0;
+  endfunction
+
+  // Send every held fill
+  function automatic void release_held();
+    foreach (held_fills[k]) fills.push_back('{data: held_fills[k], due: current_edge});
+    held_fills.delete();
+  endfunction
+
+  // Start a miss whose fill is held back
+  function automatic int hold_miss(bit [37:0] line, bit [2:0] state, bit [15:0] pc);
+    fill_state_override[line] = state;
+    return push_request(OP_READ, {line, 6'd0}, pc);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Input drive, half a cycle ahead of the edge that samples it
+
+  task automatic drive_inputs();
+    longint next_edge = edge_count + 1;
+
+    // reset release
+    if (!rst_n) begin
+      reset_left--;
+      if (reset_left <= 0) rst_n = 1'b1;
+    end
+
+    // request port
+    if (!req_presented) begin
+      bit [79:0] flit;
+      bit have = 0;
+      int id = -1;
+      if (seq.size() > 0) begin
+        if (!seq[0].is_fill && !fill_from_seq && next_edge - last_accept >= longint'(seq[0].gap)) begin
+          id = seq[0].id >= 0 ? seq[0].id : allocate_id();
+          if (id >= 0) begin
+            flit = seq[0].flit;
+            req_step = seq[0].number;
+            seq.pop_front();
+            req_from_seq = 1;
+            have = 1;
+          end
+        end
+      end else if (random_traffic) begin
+        id = allocate_id();
+        if (id >= 0 && generate_request(flit)) begin
+          have = 1;
+          req_step = -1;
+          req_from_seq = 0;
+        end
+      end
+      if (have) begin
+        flit[70:64] = 7'(id);
+        id_busy[id] = 1;
+        id_flit[id] = flit;
+        req_flit = flit;
+        req_presented = 1;
+      end
+    end
+    req_valid = req_presented;
+
+    // fill port
+    if (!fill_presented) begin
+      if (seq.size() > 0) begin
+        if (seq[0].is_fill && !req_from_seq && next_edge - last_accept >= longint'(seq[0].gap)) begin
+          fill_data = seq[0].flit[63:0];
+          fill_step = seq[0].number;
+          seq.pop_front();
+          fill_from_seq = 1;
+          fill_presented = 1;
+        end
+      end
+      if (!fill_presented && fills.size() > 0 && (seq.size() == 0 || random_traffic) && fills[0].due <= next_edge &&
+          next_edge - last_fill_accept >= longint'(fill_spacing)) begin
+        fill_data = fills[0].data;
+        fills.pop_front();
+        fill_step = -1;
+        fill_from_seq = 0;
+        fill_presented = 1;
+      end
+    end
+    fill_valid = fill_presented;
+
+    // receivers
+    rsp_ready = !rsp_ready_low && chance(rsp_ready_percent);
+    victim_ready = !victim_ready_low && chance(victim_ready_percent);
+
+    // reset, optionally in a cycle whose edge will take a transfer
+    if (reset_request) begin
+      bit go = reset_on_ready == 0 || (reset_on_ready == 1 && req_ready && req_valid && fill_valid) ||
+               (reset_on_ready == 2 && fill_ready && fill_valid && req_valid);
+      if (go) begin
+        rst_n = 1'b0;
+        reset_left = reset_length;
+        reset_request = 0;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Checks at each edge
+
+  function automatic void push_outputs(llc_tag_model_pkg::result_t r, longint e, bit [79:0] flit, int step);
+    longint depends = -1;
+
+    // hold behind queued victims of the same line
+    if (r.is_request) begin
+      foreach (victim_expected[k]) begin
+        if (victim_expected[k].data[46:45] != CAUSE_ERROR && victim_expected[k].data[37:0] == r.line)
+          depends = victim_expected[k].seq;
+      end
+    end
+
+    // return unused victim places at E5, a fill's second place at E6
+    if (r.has_response) begin
+      if (r.victims == 0) place_returns.push_back(e + 5);
+    end else begin
+      if (r.victims == 0 || r.victim0[46:45] == CAUSE_ERROR) place_returns.push_back(e + 5);
+      if (r.poisoned == 0) place_returns.push_back(e + 6);
+    end
+
+    for (int k = 0; k < r.victims; k++) begin
+      expected_victim_t v;
+      v.data = k == 0 ? r.victim0 : r.victim1;
+      v.accepted = e;
+      v.made = e + longint'(k == 0 ? r.victim0_delay : r.victim1_delay);
+      v.second = k == 1;
+      v.seq = victim_seq_next;
+      victim_seq_next++;
+      if (r.is_request && v.data[37:0] == r.line) depends = v.seq;
+      victim_expected.push_back(v);
+    end
+
+    for (int k = 0; k < r.commands; k++) begin
+      longint at = e + longint'(k == 0 ? r.command0_delay : r.command1_delay);
+      if (command_expected.exists(at)) fail($sformatf("bench: two commands expected at edge %0d", at));
+      command_expected[at] = k == 0 ? r.command0 : r.command1;
+      command_accepted[at] = e;
+    end
+
+    if (r.has_response) begin
+      expected_response_t x;
+      x.data = r.response;
+      x.flit = flit;
+      x.accepted = e;
+      x.earliest = e + 6;
+      x.depends = depends;
+      x.step = step;
+      if (depends >= 0) n_held++;
+      rsp_expected.push_back(x);
+    end
+  endfunction
+
+  function automatic void accept_request(longint e);
+    bit [79:0] flit = req_flit;
+    int id = int'(flit[70:64]);
+    bit [3:0] op = flit[63:60];
+    llc_tag_model_pkg::result_t r;
+
+    // stimulus rules of the mesh stop
+    if (check_inflight[id]) fail($sformatf("stimulus: transaction ID %0d accepted while in flight", id));
+    check_inflight[id] = 1;
+    check_miss[id] = 0;
+    if (op <= OP_INVALIDATE && outstanding_line.exists(flit[43:6]))
+      fail($sformatf("stimulus: request for line %h while its miss is outstanding", flit[43:6]));
+
+    r = model.request(flit, e);
+    if (selftest == "model" && n_requests == 20) r.response[11] ^= 1'b1;
+    push_outputs(r, e, flit, req_from_seq ? req_step : -1);
+    if (req_from_seq) begin
+      step_result[req_step] = r;
+      step_edge[req_step] = e;
+    end
+
+    if (r.demand_miss) locked_line[r.line] = 1;
+    if (op == OP_CONFIG) begin
+      last_config = e;
+      n_configs++;
+    end
+    if (r.is_request) begin
+      if (r.hit) n_hits++;
+      else n_misses++;
+      if (r.response[22]) n_dead++;
+      if (r.response[19]) n_bypass++;
+    end
+    if (r.skipped) n_skips++;
+    if (r.trained) n_trained++;
+    n_corrected += r.corrected;
+    n_poisoned += $countones(r.poisoned);
+    n_requests++;
+    req_presented = 0;
+    req_from_seq = 0;
+  endfunction
+
+  function automatic void accept_fill(longint e);
+    bit [63:0] data = fill_data;
+    int id = int'(data[47:41]);
+    llc_tag_model_pkg::result_t r;
+
+    // a fill completes an outstanding miss, or stands alone with an unused ID
+    if (check_inflight[id] && !check_miss[id])
+      fail($sformatf("stimulus: fill with ID %0d of a request still in flight", id));
+    if (check_miss[id]) begin
+      outstanding_line.delete(check_miss_line[id]);
+      check_miss[id] = 0;
+      check_inflight[id] = 0;
+    end
+
+    r = model.fill(data, e);
+    push_outputs(r, e, {16'd0, data}, fill_from_seq ? fill_step : -1);
+    if (fill_from_seq) begin
+      step_result[fill_step] = r;
+      step_edge[fill_step] = e;
+    end
+    locked_line.delete(data[37:0]);
+    if (id_busy[id] && id_flit[id][43:6] == data[37:0]) id_busy[id] = 0;
+    n_corrected += r.corrected;
+    n_poisoned += $countones(r.poisoned);
+    n_fills++;
+    fill_presented = 0;
+    fill_from_seq = 0;
+    last_fill_accept = e;
+  endfunction
+
+  // Completion of a request at its response
+  function automatic void response_taken(expected_response_t x);
+    int id = int'(x.data[6:0]);
+    bit [3:0] op = x.data[10:7];
+    bit demand_miss = (op == OP_READ || op == OP_READ_UNIQUE) && !x.data[11];
+    if (in_reset_window) return;
+    if (demand_miss) begin
+      bit [37:0] line = x.flit[43:6];
+      if (outstanding_line.exists(line)) fail($sformatf("stimulus: two misses of line %h outstanding", line));
+      outstanding_line[line] = id;
+      check_miss[id] = 1;
+      check_miss_line[id] = line;
+      schedule_fill(id, line, x.data);
+    end else begin
+      check_inflight[id] = 0;
+      id_busy[id] = 0;
+    end
+  endfunction
+
+  task automatic check_responses(longint e, bit relaxed);
+    bit fire = rsp_valid && rsp_ready;
+    if (fire) begin
+      if (rsp_expected.size() == 0) begin
+        fail($sformatf("unexpected response %s", describe_response(rsp_data)));
+      end else begin
+        expected_response_t x = rsp_expected.pop_front();
+        bit uncontended = x.depends < 0 && last_response_taken <= x.accepted + 4;
+        if (rsp_data !== x.data)
+          fail($sformatf("response mismatch (accepted at %0d)\n  expected %s\n  observed %s", x.accepted,
+                         describe_response(x.data), describe_response(rsp_data)));
+        if (e < x.earliest)
+          fail($sformatf("response id=%0d sampled %0d cycles after acceptance, spec loads it at E5 (first sample E6)",
+                         x.data[6:0], e - x.accepted));
+        if (x.depends >= 0 && !(victim_taken_edge.exists(x.depends) && victim_taken_edge[x.depends] < e))
+          fail($sformatf("response id=%0d for line %h given before its queued victim record was taken", x.data[6:0],
+                         x.flit[43:6]));
+        if (uncontended && e == x.earliest) begin
+          uncontended_responses++;
+          if (int'(e - x.accepted) > max_response_latency) max_response_latency = int'(e - x.accepted);
+        end
+        last_response_taken = e;
+        n_responses++;
+        response_taken(x);
+      end
+    end else if (rsp_expected.size() > 0 && !relaxed) begin
+      expected_response_t x = rsp_expected[0];
+      if (e == x.earliest && x.depends < 0 && last_response_taken <= x.accepted + 4 && rsp_ready)
+        fail($sformatf("response id=%0d not presented at E6 of an uncontended request (accepted at %0d)",
+                       x.data[6:0], x.accepted));
+    end
+  endtask
+
+  task automatic check_victims(longint e, bit relaxed);
+    bit fire = victim_valid && victim_ready;
+    if (fire) begin
+      if (victim_expected.size() == 0) begin
+        fail($sformatf("unexpected victim record %s", describe_victim(victim_data)));
+      end else begin
+        expected_victim_t v = victim_expected.pop_front();
+        if (victim_data !== v.data)
+          fail($sformatf("victim mismatch (operation accepted at %0d)\n  expected %s\n  observed %s", v.accepted,
+                         describe_victim(v.data), describe_victim(victim_data)));
+        if (e < v.made + 1)
+          fail($sformatf("victim record sampled %0d cycles after acceptance, spec loads it at E%0d", e - v.accepted,
+                         v.made - v.accepted));
+        victim_taken_edge[v.seq] = e;
+        last_victim_taken = e;
+        last_victim_seq = v.seq;
+        n_victims++;
+      end
+    end else if (victim_expected.size() > 0 && !relaxed && victim_ready) begin
+      expected_victim_t v = victim_expected[0];
+      bit after_own = v.second && last_victim_seq == v.seq - 1 && last_victim_taken == v.made;
+      if (e == v.made + 1 && (last_victim_taken <= v.made - 1 || after_own)) begin
+        fail($sformatf("victim record of operation accepted at %0d not presented at E%0d", v.accepted,
+                       v.made + 1 - v.accepted));
+      end
+    end
+  endtask
+
+  task automatic check_commands(longint e, bit relaxed);
+    if (command_expected.exists(e)) begin
+      bit [23:0] c = command_expected[e];
+      longint accepted = command_accepted[e];
+      if (!bank_cmd_valid) begin
+        if (!relaxed)
+          fail($sformatf("bank command %s missing at E%0d of operation accepted at %0d", describe_command(c),
+                         e - accepted, accepted));
+      end else begin
+        if (bank_cmd !== c)
+          fail($sformatf("bank command mismatch at E%0d of operation accepted at %0d\n  expected %s\n  observed %s",
+                         e - accepted, accepted, describe_command(c), describe_command(bank_cmd)));
+        if (c[1:0] == CMD_READ || c[1:0] == CMD_WRITE_BACK) begin
+          if (int'(e - accepted) > max_hit_command_latency) max_hit_command_latency = int'(e - accepted);
+        end
+        n_commands++;
+      end
+      command_expected.delete(e);
+      command_accepted.delete(e);
+    end else if (bank_cmd_valid) begin
+      fail($sformatf("unexpected bank command %s", describe_command(bank_cmd)));
+    end
+  endtask
+
+  task automatic evaluate(longint e);
+    bit req_fire = req_valid && req_ready;
+    bit fill_fire = fill_valid && fill_ready;
+    bit low = !rst_n;
+    bit is_r0 = low && rst_prev;
+    bit blocked;
+    current_edge = e;
+
+    // reset and sweep phases
+    if (is_r0) begin
+      reset_r0 = e;
+      in_reset_window = 1;
+    end
+    if (!low && !rst_prev) begin
+      reset_h0 = e;
+      sweep_waiting = 1;
+      $display("[%0d] reset released after %0d edges low, sweep starts", e, e - reset_r0);
+    end
+    if (!outputs_trusted && e > reset_r0 + 1) outputs_trusted = 1;
+    blocked = e > reset_r0 && (low || sweep_waiting);
+
+    if (outputs_trusted || e == reset_r0 || e == reset_r0 + 1) begin
+      bit relaxed = e == reset_r0 + 1;
+      if (outputs_trusted || resets_done > 0) begin
+        check_responses(e, relaxed);
+        check_victims(e, relaxed);
+        check_commands(e, relaxed);
+      end
+    end
+
+    // readies through reset and the clearing sweep
+    if (blocked && (req_ready || fill_ready)) begin
+      if (low) begin
+        fail("ready offered while rst_n is low after R0");
+      end else begin
+        longint after = e - reset_h0;
+        first_offer_edge = e;
+        sweep_waiting = 0;
+        in_reset_window = 0;
+        $display("[%0d] first ready %0d cycles after the edge that ended reset (req_valid=%0d)", e, after - 1,
+                 req_valid);
+        if (after < 4096 || after > 4101)
+          fail($sformatf("first ready sampled %0d edges after reset ended, spec: sweep of 4,096 cycles, ready at most 4,100 cycles after",
+                         after));
+        blocked = 0;
+      end
+    end
+
+    // ready rules
+    if (outputs_trusted && !blocked && !low) begin
+      bit quiet_slot = last_accept == e - 1 || e - last_config <= 4;
+      bit req_room_sure = held_responses < queue_places && held_victims_most < queue_places;
+      bit req_room_maybe = held_responses < queue_places && held_victims_fewest < queue_places;
+      bit fill_room_sure = held_victims_most + 2 <= queue_places;
+      bit fill_room_maybe = held_victims_fewest + 2 <= queue_places;
+      bit chosen_known = 1'b1;
+      bit chosen_fill = prev_fill_valid;
+      string places = $sformatf("%0d responses and %0d to %0d victim places held", held_responses,
+                                held_victims_fewest, held_victims_most);
+
+      // choose the port from the valids at the previous edge, in turns when both waited
+      if (prev_req_valid && prev_fill_valid) begin
+        chosen_known = turn_known;
+        chosen_fill = turn_fill;
+        n_both_waiting++;
+      end
+
+      if (req_ready && fill_ready) fail("req_ready and fill_ready high in one cycle");
+      if ((req_ready || fill_ready) && last_accept == e - 1) fail("ready offered in the cycle after an accepting edge");
+      if ((req_ready || fill_ready) && e - last_config <= 4)
+        fail($sformatf("ready sampled %0d cycles after a CONFIG was accepted", e - last_config));
+      if ((req_fire || fill_fire) && e - last_config <= 4)
+        fail($sformatf("transfer accepted %0d cycles after a CONFIG", e - last_config));
+
+      // hold both readies low when the chosen port lacks room
+      if (req_ready && !req_room_maybe) fail($sformatf("req_ready offered with %s, queues hold 4", places));
+      if (fill_ready && !fill_room_maybe) fail($sformatf("fill_ready offered with %s, a fill needs 2 of 4", places));
+      if (chosen_known && chosen_fill && req_ready)
+        fail($sformatf("req_ready offered although the fill port was chosen (valids req %0d fill %0d)", prev_req_valid,
+                       prev_fill_valid));
+      if (chosen_known && !chosen_fill && fill_ready)
+        fail($sformatf("fill_ready offered although the request port was chosen (valids req %0d fill %0d)",
+                       prev_req_valid, prev_fill_valid));
+
+      // offer the chosen port its ready in one cycle of every slot pair while it has room
+      if (quiet_slot) begin
+        missed_offers = 0;
+      end else begin
+        bit owed = chosen_known ? (chosen_fill ? fill_room_sure : req_room_sure) : req_room_sure && fill_room_sure;
+        string port = "the chosen fill port";
+        if (!chosen_known) port = "both waiting ports";
+        else if (!chosen_fill) port = "the chosen request port";
+        if (owed && !req_ready && !fill_ready) missed_offers++;
+        else missed_offers = 0;
+        if (missed_offers == 2) fail($sformatf("no ready offered in two cycles to %s with %s", port, places));
+        if (chosen_known && !(chosen_fill ? fill_room_maybe : req_room_maybe)) n_no_room++;
+      end
+
+      // a waiting port is served while both receivers keep up
+      if (req_valid && !req_fire && rsp_ready && victim_ready && e - last_config > 4) req_wait++;
+      else req_wait = 0;
+      if (fill_valid && !fill_fire && rsp_ready && victim_ready && e - last_config > 4) fill_wait++;
+      else fill_wait = 0;
+      if (req_wait == 24) fail("request port waited 24 cycles with both receivers ready");
+      if (fill_wait == 24) fail("fill port waited 24 cycles with both receivers ready");
+    end
+
+    // transfers
+    if (req_fire || fill_fire) begin
+      if (low) begin
+        discarded++;
+        $display("[%0d] transfer at R0 on the %s port, discarded", e, req_fire ? "request" : "fill");
+      end else begin
+        if (first_access_pending) begin
+          first_access_pending = 0;
+          $display("[%0d] first access after the sweep accepted (%s)", e, req_fire ? "request" : "fill");
+        end
+        if (req_fire) accept_request(e);
+        if (fill_fire) accept_fill(e);
+        turn_known = prev_req_valid && prev_fill_valid;
+        turn_fill = req_fire ^ (selftest == "turn");
+        if (measuring && measure_first != NEVER && e - last_accept > 2) begin
+          bubbles++;
+          if (req_waiting_since <= last_accept + 1) bubbles_waiting++;
+          if (bubbles_waiting <= 5 && req_waiting_since <= last_accept + 1)
+            $display("[%0d] gap of %0d cycles with a request waiting, last fill accepted at %0d, victims owed %0d, responses owed %0d",
+                     e, e - last_accept, last_fill_accept, victim_expected.size(), rsp_expected.size());
+        end
+        if (measuring) begin
+          if (measure_first == NEVER) measure_first = e;
+          measure_last = e;
+          measure_count++;
+        end
+        last_accept = e;
+      end
+    end
+
+    // reset takes everything in flight
+    if (is_r0) begin
+      clear_stimulus();
+      model.reset();
+      turn_known = 0;
+      missed_offers = 0;
+    end
+    if (in_reset_window && e == reset_r0 + 1) begin
+      rsp_expected.delete();
+      victim_expected.delete();
+      command_expected.delete();
+      command_accepted.delete();
+      place_returns.delete();
+      last_response_taken = NEVER;
+      last_victim_taken = NEVER;
+      last_config = NEVER;
+      last_accept = NEVER;
+      last_fill_accept = NEVER;
+    end
+
+    // count the places held for the readies loaded at this edge
+    held_responses = rsp_expected.size();
+    held_victims_fewest = victim_expected.size();
+    held_victims_most = victim_expected.size();
+    foreach (place_returns[k]) begin
+      if (place_returns[k] > e) held_victims_fewest++;
+      if (place_returns[k] >= e) held_victims_most++;
+    end
+    while (place_returns.size() > 0 && place_returns[0] <= e) void'(place_returns.pop_front());
+
+    if (!req_valid || req_fire) req_waiting_since = e + 1;
+    prev_req_valid = req_valid;
+    prev_fill_valid = fill_valid;
+    rst_prev = rst_n;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test sequencing helpers
+
+  task automatic wait_edges(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic bit quiet();
+    return seq.size() == 0 && !req_presented && !fill_presented && fills.size() == 0 && rsp_expected.size() == 0 &&
+           victim_expected.size() == 0 && command_expected.num() == 0;
+  endfunction
+
+  task automatic drain(int limit = 3000);
+    int waited = 0;
+    bit saved = random_traffic;
+    random_traffic = 0;
+    while (!quiet() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!quiet())
+      fail($sformatf("outputs still owed after %0d cycles: %0d steps, %0d responses, %0d victim records, %0d commands, req %0d fill %0d",
+                     limit, seq.size(), rsp_expected.size(), victim_expected.size(), command_expected.num(),
+                     req_presented, fill_presented));
+    random_traffic = saved;
+  endtask
+
+  task automatic wait_sweep();
+    while (sweep_waiting || !rst_n || in_reset_window) @(posedge clk);
+  endtask
+
+  task automatic start_reset(int length, int on_ready);
+    reset_length = length;
+    reset_on_ready = on_ready;
+    reset_request = 1;
+    while (reset_request) @(posedge clk);
+    resets_done++;
+    $display("[%0d] reset %0d requested, %0d edges low", edge_count, resets_done, length);
+  endtask
+
+  function automatic void progress(string phase);
+    $display("[%0d] %s: requests %0d fills %0d responses %0d victims %0d commands %0d hits %0d misses %0d skips %0d trainings %0d",
+             edge_count, phase, n_requests, n_fills, n_responses, n_victims, n_commands, n_hits, n_misses, n_skips,
+             n_trained);
+  endfunction
+
+  // Print where a directed step was accepted
+  function automatic void note_step(int step, string what);
+    string source = "forwarded";
+    if (!step_edge.exists(step)) return;
+    if (step_result[step].from_macro) source = "read from the macros";
+    $display("  step %0d %s: accepted at %0d, set %s", step, what, step_edge[step], source);
+  endfunction
+
+  // Check that a directed step reached the case it was written for
+  function automatic void expect_step(int step, bit condition, string what);
+    if (!step_result.exists(step)) fail($sformatf("bench: step %0d (%s) was never accepted", step, what));
+    else if (!condition) fail($sformatf("bench: step %0d did not reach its case: %s", step, what));
+  endfunction
+
+  function automatic void default_pools(int sets, int tags);
+    hot_sets.delete();
+    hot_tags.delete();
+    pcs.delete();
+    offsets.delete();
+    for (int k = 0; k < sets; k++) begin
+      int set = rand_below(2048);
+      if (k < 2) set = {rand_below(64), 5'd0};
+      hot_sets.push_back(set);
+    end
+    for (int k = 0; k < tags; k++) hot_tags.push_back(27'(rand32()));
+    for (int k = 0; k < 6; k++) pcs.push_back(16'(rand32()));
+    for (int k = 0; k < 4; k++) offsets.push_back(6'(rand32()));
+  endfunction
+
+  // Install lines through misses and fills
+  task automatic install(bit [37:0] lines [$], int state);
+    bit saved = auto_fill;
+    auto_fill = 1;
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+    foreach (lines[k]) begin
+      fill_state_override[lines[k]] = state;
+      void'(push_request(OP_READ, {lines[k], 6'd0}, 16'h1234, 2));
+    end
+    drain();
+    foreach (lines[k]) fill_state_override.delete(lines[k]);
+    auto_fill = saved;
+  endtask
+
+  function automatic bit [37:0] line_of(int set, int number);
+    return {27'(32'h0150_0000 + number * 32'h0001_0203 + set), 11'(set)};
+  endfunction
+
+  task automatic run_traffic(int edges, string phase);
+    random_traffic = 1;
+    for (int k = 0; k < edges; k += 500) begin
+      wait_edges(edges - k < 500 ? edges - k : 500);
+      progress(phase);
+    end
+    random_traffic = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  task automatic test_workload();
+    int measured_edges;
+    real interval;
+    real idle_start_ns;
+    real idle_end_ns;
+    default_pools(6, 24);
+    present_percent = 85;
+    fill_delay_min = 2;
+    fill_delay_max = 6;
+    void'(push_config(0, 32'(9'(3))));
+    void'(push_config(1, 32'(9'(0))));
+    void'(push_config(2, 32'(9'(-1))));
+    void'(push_config(3, 32'd8));
+    drain();
+    run_traffic(800, "warm-up");
+    drain();
+
+    // busy window: requests alone with fills held back, then requests and fills together
+    auto_fill = 0;
+    present_percent = 100;
+    mix_invalidate = 0;
+    measuring = 1;
+    busy_start_ns = edge_ns(edge_count + 1);
+    run_traffic(600, "sustained requests");
+    measuring = 0;
+    auto_fill = 1;
+    release_held();
+    present_percent = 85;
+    mix_invalidate = 10;
+    run_traffic(1400, "requests and fills");
+    busy_end_ns = edge_ns(edge_count);
+    drain();
+    measured_edges = int'(measure_last - measure_first);
+    interval = measure_count > 1 ? real'(measured_edges) / real'(measure_count - 1) : 0.0;
+    progress("busy window drained");
+
+    // idle window with the clock running
+    idle_start_ns = edge_ns(edge_count + 1);
+    wait_edges(2200);
+    idle_end_ns = edge_ns(edge_count);
+    void'(push_config(9, 0, 0));
+    void'(push_config(8, 0, 0));
+    drain();
+
+    $display("sustained requests: %0d acceptances over %0d cycles, %0d longer gaps (%0d with a request waiting)",
+             measure_count, measured_edges, bubbles, bubbles_waiting);
+    $display("FIGURE lookup_interval_cycles %0.3f", interval);
+    $display("FIGURE hit_command_latency_cycles %0d", max_hit_command_latency);
+    $display("FIGURE response_latency_cycles %0d", max_response_latency);
+    $display("FIGURE busy_start_ns %0.1f", busy_start_ns);
+    $display("FIGURE busy_end_ns %0.1f", busy_end_ns);
+    $display("FIGURE idle_start_ns %0.1f", idle_start_ns);
+    $display("FIGURE idle_end_ns %0.1f", idle_end_ns);
+    if (interval > 2.0) fail($sformatf("lookup interval %0.3f cycles, spec: one lookup every 2 cycles", interval));
+    if (max_hit_command_latency != 5) fail($sformatf("hit command latency %0d, spec: 5", max_hit_command_latency));
+    if (max_response_latency != 6) fail($sformatf("response latency %0d, spec: 6", max_response_latency));
+  endtask
+
+  task automatic test_reset_mid();
+    default_pools(6, 20);
+    rsp_ready_percent = 75;
+    victim_ready_percent = 70;
+    mix_config = 3;
+    config_registers = '{0, 1, 2, 3, 4};
+    run_traffic(1500, "before reset 1");
+
+    // one-cycle reset with traffic flowing; the generator keeps a request waiting through the sweep
+    random_traffic = 1;
+    start_reset(1, 0);
+    first_access_pending = 1;
+    wait_sweep();
+    run_traffic(1500, "after reset 1");
+
+    // longer reset, again in mid-traffic
+    random_traffic = 1;
+    start_reset(7, 0);
+    first_access_pending = 1;
+    wait_sweep();
+    run_traffic(800, "after reset 2");
+    void'(push_config(9, 0, 0));
+    void'(push_config(8, 0, 0));
+    drain();
+  endtask
+
+  task automatic test_reset_edge();
+    bit [37:0] lines [$];
+    bit [37:0] pending_line;
+    int s;
+    default_pools(4, 16);
+    lines = '{line_of(300, 0), line_of(300, 1), line_of(301, 0)};
+    install(lines, ST_SHARED_CLEAN);
+
+    // request port accepted at R0: a threshold write and an armed injection must be lost
+    void'(push_config(0, 32'd5));
+    drain();
+    auto_fill = 0;
+    pending_line = line_of(302, 0);
+    void'(push_request(OP_READ, {pending_line, 6'd0}, 16'h0042));
+    void'(push_request(OP_READ, {line_of(302, 1), 6'd0}, 16'h0042));
+    drain();
+    void'(push_config(7, 32'h1000 | 32'h0003));
+    fills.push_back('{data: take_held_fill(pending_line), due: 0});
+    fills.push_back('{data: take_held_fill(line_of(302, 1)), due: 0});
+    start_reset(1, 1);
+    if (discarded != 1) fail("bench: no transfer at R0 on the request port");
+    auto_fill = 1;
+    first_access_pending = 1;
+    void'(push_config(0, 0, 0));
+    void'(push_config(7, 0, 0));
+    void'(push_config(6, 0, 0));
+    wait_sweep();
+    drain();
+    install('{line_of(302, 0)}, ST_EXCLUSIVE_CLEAN);
+    s = push_request(OP_READ, {line_of(302, 0), 6'd0}, 16'h0042, 8);
+    drain();
+    expect_step(s, step_result[s].response[32] == 0, "read after the discarded injection");
+
+    // fill port accepted at R0
+    auto_fill = 0;
+    pending_line = line_of(303, 0);
+    void'(push_request(OP_READ, {pending_line, 6'd0}, 16'h0043));
+    drain();
+    random_traffic = 1;
+    mix_config = 0;
+    fills.push_back('{data: take_held_fill(pending_line), due: 0});
+    start_reset(3, 2);
+    random_traffic = 0;
+    if (discarded != 2) fail("bench: no transfer at R0 on the fill port");
+    auto_fill = 1;
+    first_access_pending = 1;
+    s = push_request(OP_READ, {pending_line, 6'd0}, 16'h0043);
+    wait_sweep();
+    drain();
+    expect_step(s, !step_result[s].hit, "read of the line whose fill was discarded");
+    run_traffic(600, "after reset");
+    drain();
+  endtask
+
+  task automatic test_forward();
+    bit [37:0] lines [$];
+    int set = 777;
+    int s;
+    default_pools(2, 16);
+    hot_sets = '{set, 778};
+
+    // misses with fills held back
+    auto_fill = 0;
+    for (int k = 0; k < 14; k++) void'(push_request(OP_READ_UNIQUE, {line_of(set, k), 6'(k)}, 16'(k * 77)));
+    drain();
+
+    // fills and requests of one set, each two cycles after the last
+    void'(push_fill(take_held_fill(line_of(set, 0))));
+    s = push_request(OP_READ, {line_of(set, 0), 6'd3}, 16'h0777);
+    void'(push_fill(take_held_fill(line_of(set, 1))));
+    void'(push_request(OP_WRITEBACK, {line_of(set, 0), 6'd3}, 16'h0777));
+    void'(push_request(OP_INVALIDATE, {line_of(set, 0), 6'd3}, 16'h0777));
+    void'(push_fill(take_held_fill(line_of(set, 2))));
+    void'(push_request(OP_READ_UNIQUE, {line_of(set, 2), 6'd1}, 16'h0778));
+    void'(push_request(OP_WRITEBACK, {line_of(set, 2), 6'd1}, 16'h0778));
+    void'(push_request(OP_READ, {line_of(set, 1), 6'd1}, 16'h0779));
+    drain();
+    expect_step(s, step_result[s].hit, "read two cycles after the fill of its line");
+
+    // fill the set to the last way, then evict with fills two cycles apart
+    for (int k = 3; k < 14; k++) void'(push_fill(take_held_fill(line_of(set, k)), 2));
+    drain();
+    for (int k = 14; k < 20; k++) void'(push_request(OP_READ, {line_of(set, k), 6'd0}, 16'(k)));
+    drain();
+    for (int k = 14; k < 20; k++) void'(push_fill(take_held_fill(line_of(set, k)), 2));
+    void'(push_request(OP_WRITEBACK, {line_of(set, 15), 6'd0}, 16'h0011, 2));
+    void'(push_request(OP_READ, {line_of(set, 16), 6'd0}, 16'h0011, 4));
+    void'(push_request(OP_INVALIDATE, {line_of(set, 15), 6'd0}, 16'h0011, 2));
+    drain();
+    auto_fill = 1;
+
+    // random traffic on two sets at full rate, then with backpressure
+    present_percent = 70;
+    fill_delay_min = 0;
+    fill_delay_max = 2;
+    run_traffic(1500, "two sets, full rate");
+    rsp_ready_percent = 60;
+    victim_ready_percent = 60;
+    run_traffic(1000, "two sets, backpressure");
+    drain();
+  endtask
+
+  // Arm an injection into the next write of one way
+  function automatic void arm_injection(int way, bit [31:0] low_mask, bit [6:0] high_mask = '0);
+    void'(push_config(6, low_mask));
+    void'(push_config(7, 32'h1000 | 32'(way << 8) | 32'(high_mask)));
+  endfunction
+
+  // Check that two directed steps were accepted a given number of cycles apart
+  function automatic void expect_distance(int first, int second, int cycles, string what);
+    if (!step_edge.exists(first) || !step_edge.exists(second)) fail($sformatf("bench: %s, step not accepted", what));
+    else if (step_edge[second] - step_edge[first] != cycles)
+      fail($sformatf("bench: %s, accepted %0d cycles apart instead of %0d", what, step_edge[second] - step_edge[first],
+                     cycles));
+  endfunction
+
+  task automatic test_errors();
+    bit [37:0] lines [$];
+    bit [63:0] data;
+    int set_a = 341;
+    int set_b = 682;
+    int set_c = 1001;
+    int set_d = 1234;
+    int set_e = 1500;
+    int s0, s1, s2, s3, s4, s5, s6, s7;
+    default_pools(2, 16);
+
+    // single-bit error read from the macro after a gap, corrected entry forwarded to the next two operations
+    install('{line_of(set_a, 0), line_of(set_a, 1)}, ST_SHARED_CLEAN);
+    void'(push_request(OP_READ, {line_of(set_a, 1), 6'd0}, 16'h0101));
+    auto_fill = 0;
+    void'(hold_miss(line_of(set_a, 5), ST_SHARED_CLEAN, 16'h0105));
+    drain();
+    arm_injection(1, 32'h0000_0020);
+    s0 = push_request(OP_READ_UNIQUE, {line_of(set_a, 1), 6'd0}, 16'h0101);
+    s1 = push_request(OP_INVALIDATE, {line_of(set_a, 9), 6'd0}, 16'h0109, 8);
+    s2 = push_request(OP_READ_UNIQUE, {line_of(set_a, 1), 6'd0}, 16'h0101, 2);
+    s3 = push_fill(take_held_fill(line_of(set_a, 5)), 1);
+    s4 = push_request(OP_READ_UNIQUE, {line_of(set_a, 1), 6'd0}, 16'h0101, 8);
+    drain();
+    note_step(s0, "injecting hit");
+    note_step(s1, "first read of the set");
+    note_step(s2, "read of the corrected way");
+    note_step(s3, "fill");
+    note_step(s4, "read after a gap");
+    expect_distance(s1, s3, 4, "corrected set forwarded twice");
+    expect_step(s0, step_result[s0].hit && step_result[s0].way == 1, "write of way 1 takes the injection");
+    expect_step(s1, step_result[s1].from_macro && step_result[s1].response[32] && !step_result[s1].hit,
+                "single-bit error read from the macro");
+    expect_step(s2, !step_result[s2].from_macro && step_result[s2].hit && step_result[s2].way == 1 &&
+                !step_result[s2].response[32], "corrected entry forwarded at +2");
+    expect_step(s3, !step_result[s3].from_macro && step_result[s3].installed && step_result[s3].corrected == 0,
+                "corrected set forwarded to a fill at +4");
+    expect_step(s4, step_result[s4].from_macro && step_result[s4].hit && !step_result[s4].response[32],
+                "corrected entry written back to the macro");
+
+    // a chain of operations of the set hides the error until the set is read from the macro again
+    arm_injection(1, 32'h0000_0400);
+    s0 = push_request(OP_WRITEBACK, {line_of(set_a, 1), 6'd0}, 16'h0101);
+    s1 = push_request(OP_READ, {line_of(set_a, 0), 6'd0}, 16'h0100, 2);
+    s2 = push_request(OP_INVALIDATE, {line_of(set_a, 9), 6'd0}, 16'h0109, 2);
+    s3 = push_request(OP_READ, {line_of(set_a, 5), 6'd0}, 16'h0105, 2);
+    s4 = push_request(OP_READ, {line_of(set_a, 1), 6'd0}, 16'h0101, 8);
+    drain();
+    note_step(s0, "injecting write-back");
+    note_step(s3, "chain at +6");
+    note_step(s4, "read after a gap");
+    expect_distance(s0, s3, 6, "unbroken chain");
+    expect_step(s0, step_result[s0].hit && step_result[s0].way == 1, "write-back takes the injection");
+    expect_step(s1, !step_result[s1].from_macro && !step_result[s1].response[32], "chain hides the error at +2");
+    expect_step(s2, !step_result[s2].from_macro && !step_result[s2].response[32], "chain hides the error at +4");
+    expect_step(s3, !step_result[s3].from_macro && !step_result[s3].response[32], "chain hides the error at +6");
+    expect_step(s4, step_result[s4].from_macro && step_result[s4].response[32] && step_result[s4].hit,
+                "error read from the macro after the chain");
+
+    // a rewrite of the way inside the chain removes the error
+    arm_injection(2, 32'h0000_0003);
+    s0 = push_request(OP_READ_UNIQUE, {line_of(set_a, 5), 6'd0}, 16'h0105);
+    s1 = push_request(OP_WRITEBACK, {line_of(set_a, 5), 6'd0}, 16'h0105, 2);
+    s2 = push_request(OP_READ, {line_of(set_a, 0), 6'd0}, 16'h0100, 2);
+    s3 = push_request(OP_READ, {line_of(set_a, 5), 6'd0}, 16'h0105, 8);
+    drain();
+    expect_step(s0, step_result[s0].hit && step_result[s0].way == 2, "read-unique takes the injection");
+    expect_step(s1, !step_result[s1].from_macro && step_result[s1].hit && step_result[s1].way == 2,
+                "write-back rewrites way 2 inside the chain");
+    expect_step(s3, step_result[s3].from_macro && step_result[s3].hit && step_result[s3].poisoned == 0,
+                "no error left in the macro");
+
+    // an operation six cycles after the last of its set reads the macro, one four cycles after it forwards
+    arm_injection(0, 32'h0000_0200);
+    s0 = push_request(OP_READ_UNIQUE, {line_of(set_a, 0), 6'd0}, 16'h0100);
+    void'(push_request(OP_WRITEBACK, {line_of(77, 3), 6'd0}, 16'h0077, 2));
+    void'(push_request(OP_WRITEBACK, {line_of(78, 3), 6'd0}, 16'h0078, 2));
+    s1 = push_request(OP_READ_UNIQUE, {line_of(set_a, 0), 6'd0}, 16'h0100, 2);
+    drain();
+    expect_distance(s0, s1, 6, "read six cycles after the injection");
+    expect_step(s0, step_result[s0].hit && step_result[s0].way == 0, "read-unique takes the injection");
+    expect_step(s1, step_result[s1].from_macro && step_result[s1].response[32], "error read from the macro at +6");
+    arm_injection(0, 32'h0002_0000);
+    s0 = push_request(OP_WRITEBACK, {line_of(set_a, 0), 6'd0}, 16'h0100);
+    void'(push_request(OP_WRITEBACK, {line_of(77, 3), 6'd0}, 16'h0077, 2));
+    s1 = push_request(OP_WRITEBACK, {line_of(set_a, 0), 6'd0}, 16'h0100, 2);
+    void'(push_request(OP_WRITEBACK, {line_of(78, 3), 6'd0}, 16'h0078, 2));
+    s2 = push_request(OP_READ_UNIQUE, {line_of(set_a, 5), 6'd0}, 16'h0105, 2);
+    s3 = push_request(OP_READ, {line_of(set_a, 0), 6'd0}, 16'h0100, 8);
+    drain();
+    expect_distance(s0, s1, 4, "first forward across four cycles");
+    expect_distance(s1, s2, 4, "second forward across four cycles");
+    expect_step(s1, !step_result[s1].from_macro && step_result[s1].hit && !step_result[s1].response[32],
+                "set forwarded from four cycles before");
+    expect_step(s2, !step_result[s2].from_macro && !step_result[s2].response[32], "chain of four-cycle steps");
+    expect_step(s3, step_result[s3].from_macro && step_result[s3].response[32], "error still in the macro");
+    progress("errors and forwarding chains");
+
+    // double-bit error read from the macro, poisoned way forwarded to a fill and a read
+    lines.delete();
+    for (int k = 0; k < 12; k++) lines.push_back(line_of(set_b, k));
+    install(lines, ST_EXCLUSIVE_DIRTY);
+    auto_fill = 0;
+    void'(hold_miss(line_of(set_b, 20), ST_EXCLUSIVE_CLEAN, 16'h0220));
+    void'(hold_miss(line_of(set_b, 21), ST_EXCLUSIVE_CLEAN, 16'h0221));
+    void'(hold_miss(line_of(set_b, 22), ST_EXCLUSIVE_CLEAN, 16'h0222));
+    drain();
+    arm_injection(5, 32'h0002_0008);
+    s0 = push_request(OP_WRITEBACK, {line_of(set_b, 5), 6'd0}, 16'h0205);
+    s1 = push_request(OP_READ, {line_of(set_b, 5), 6'd0}, 16'h0205, 8);
+    s2 = push_fill(take_held_fill(line_of(set_b, 20)), 1);
+    s3 = push_request(OP_READ_UNIQUE, {line_of(set_b, 20), 6'd0}, 16'h0220, 2);
+    drain();
+    note_step(s1, "read of the poisoned way");
+    note_step(s2, "fill at +2");
+    expect_distance(s1, s3, 4, "poisoned set forwarded twice");
+    expect_step(s0, step_result[s0].hit && step_result[s0].way == 5, "write-back takes the injection");
+    expect_step(s1, step_result[s1].from_macro && step_result[s1].response[33] && step_result[s1].poisoned == 14'h20 &&
+                !step_result[s1].hit, "way 5 poisoned, read from the macro");
+    expect_step(s2, !step_result[s2].from_macro && step_result[s2].way == 5 && step_result[s2].victims == 0,
+                "fill at +2 takes the rewritten way 5");
+    expect_step(s3, !step_result[s3].from_macro && step_result[s3].hit && step_result[s3].way == 5 &&
+                step_result[s3].poisoned == 0, "read at +4 hits the new line");
+
+    // fill reads a double-bit error in a full dirty set: own victim, READ_VICTIM and error report
+    arm_injection(7, 32'h0000_0000, 7'h03);
+    s0 = push_request(OP_WRITEBACK, {line_of(set_b, 7), 6'd0}, 16'h0207);
+    s1 = push_fill(take_held_fill(line_of(set_b, 21)), 8);
+    s2 = push_fill(take_held_fill(line_of(set_b, 22)), 1);
+    victim_ready_low = 1;
+    wait_edges(60);
+    victim_ready_low = 0;
+    drain();
+    expect_step(s1, step_result[s1].from_macro && step_result[s1].poisoned == 14'h80 && step_result[s1].victims == 2 &&
+                step_result[s1].commands == 2, "dirty victim, READ_VICTIM, WRITE_FILL and error report");
+    expect_step(s2, !step_result[s2].from_macro && step_result[s2].way == 7 && step_result[s2].victims == 0,
+                "next fill takes the rewritten way 7");
+    auto_fill = 1;
+    release_held();
+    drain();
+
+    // fills that install nothing still read their set
+    install('{line_of(set_c, 0), line_of(set_c, 1), line_of(set_c, 2), line_of(set_c, 3)}, ST_SHARED_DIRTY);
+    auto_fill = 0;
+    void'(hold_miss(line_of(set_c, 30), ST_SHARED_CLEAN, 16'h0330));
+    void'(hold_miss(line_of(set_c, 31), ST_SHARED_CLEAN, 16'h0331));
+    void'(hold_miss(line_of(set_c, 32), ST_SHARED_CLEAN, 16'h0332));
+    drain();
+    arm_injection(1, 32'h0000_0081);
+    s0 = push_request(OP_READ_UNIQUE, {line_of(set_c, 1), 6'd0}, 16'h0301);
+    data = take_held_fill(line_of(set_c, 30));
+    data[48] = 1'b1;
+    s1 = push_fill(data, 8);
+    s2 = push_request(OP_READ, {line_of(set_c, 1), 6'd0}, 16'h0301, 2);
+    arm_injection(2, 32'h0010_0000);
+    s3 = push_request(OP_READ_UNIQUE, {line_of(set_c, 2), 6'd0}, 16'h0302);
+    data = take_held_fill(line_of(set_c, 31));
+    data[40:38] = ST_INVALID;
+    s4 = push_fill(data, 8);
+    s5 = push_request(OP_READ, {line_of(set_c, 2), 6'd0}, 16'h0302, 2);
+    arm_injection(3, 32'h0000_0000, 7'h41);
+    s6 = push_request(OP_READ_UNIQUE, {line_of(set_c, 3), 6'd0}, 16'h0303);
+    data = take_held_fill(line_of(set_c, 32));
+    data[40:38] = 3'b011;
+    s7 = push_fill(data, 8);
+    void'(push_config(9, 0, 0));
+    drain();
+    note_step(s1, "bypass fill");
+    note_step(s4, "INVALID fill");
+    note_step(s7, "fill with an unused state");
+    expect_step(s1, step_result[s1].from_macro && step_result[s1].poisoned == 14'h2 && !step_result[s1].installed &&
+                step_result[s1].victims == 1 && step_result[s1].commands == 0, "bypass fill poisons way 1 and reports");
+    expect_step(s2, !step_result[s2].from_macro && !step_result[s2].hit && step_result[s2].poisoned == 0,
+                "poisoned way forwarded from the bypass fill");
+    expect_step(s4, step_result[s4].from_macro && step_result[s4].corrected == 1 && !step_result[s4].installed &&
+                step_result[s4].victims == 0, "INVALID fill corrects way 2");
+    expect_step(s5, !step_result[s5].from_macro && step_result[s5].hit && step_result[s5].way == 2 &&
+                !step_result[s5].response[32], "corrected way forwarded from the INVALID fill");
+    expect_step(s7, step_result[s7].from_macro && step_result[s7].poisoned == 14'h8 && !step_result[s7].installed &&
+                step_result[s7].victims == 1, "fill with an unused state poisons way 3 and reports");
+    auto_fill = 1;
+    release_held();
+    drain();
+
+    // single-bit error found by a fill that evicts, with the victim channel stalled
+    lines.delete();
+    for (int k = 0; k < 12; k++) lines.push_back(line_of(set_d, k));
+    install(lines, ST_SHARED_DIRTY);
+    auto_fill = 0;
+    void'(hold_miss(line_of(set_d, 30), ST_SHARED_CLEAN, 16'h0430));
+    void'(hold_miss(line_of(set_d, 31), ST_SHARED_CLEAN, 16'h0431));
+    drain();
+    arm_injection(3, 32'h0000_4000);
+    s0 = push_request(OP_READ, {line_of(set_d, 3), 6'd0}, 16'h0403);
+    victim_ready_low = 1;
+    s1 = push_fill(take_held_fill(line_of(set_d, 30)), 8);
+    s2 = push_fill(take_held_fill(line_of(set_d, 31)), 1);
+    wait_edges(60);
+    victim_ready_low = 0;
+    drain();
+    expect_step(s1, step_result[s1].from_macro && step_result[s1].corrected == 1 && step_result[s1].victims == 1,
+                "fill corrects way 3 and evicts");
+    expect_step(s2, !step_result[s2].from_macro && step_result[s2].corrected == 0 && step_result[s2].victims == 1,
+                "next fill forwarded, evicts again");
+    auto_fill = 1;
+    release_held();
+
+    // poisoned invalid way found beside a hit, whose own write plants a single-bit error
+    install('{line_of(set_e, 0), line_of(set_e, 1)}, ST_EXCLUSIVE_CLEAN);
+    arm_injection(0, 32'h0000_0003);
+    void'(push_request(OP_INVALIDATE, {line_of(set_e, 0), 6'd0}, 16'h0500));
+    arm_injection(1, 32'h0000_0100);
+    s0 = push_request(OP_READ_UNIQUE, {line_of(set_e, 1), 6'd0}, 16'h0501);
+    s1 = push_request(OP_WRITEBACK, {line_of(set_e, 1), 6'd0}, 16'h0501, 8);
+    void'(push_config(7, 0));
+    void'(push_config(9, 0, 0));
+    drain();
+    expect_step(s0, step_result[s0].from_macro && step_result[s0].poisoned == 14'h1 && step_result[s0].hit,
+                "hit beside a poisoned invalid way");
+    expect_step(s1, step_result[s1].from_macro && step_result[s1].corrected == 1 && step_result[s1].poisoned == 0,
+                "single-bit error on the hit way");
+    progress("error cases");
+
+    // random traffic over the same sets with one- and two-bit injections
+    hot_sets = '{set_a, set_b, set_c, set_d, set_e};
+    mix_config = 6;
+    config_registers = '{6, 7, 7, 9};
+    rsp_ready_percent = 80;
+    victim_ready_percent = 80;
+    run_traffic(1200, "traffic with injections");
+    mix_config = 0;
+    void'(push_config(7, 0));
+    void'(push_config(9, 0, 0));
+    drain();
+    $display("injections %0d, planted errors read from the macros %0d, corrected ways %0d, poisoned ways %0d",
+             model.injections, model.macro_faults, n_corrected, n_poisoned);
+    if (model.unspecified_faults != 0) fail("bench: a mask of unspecified outcome was read");
+  endtask
+
+  task automatic test_victim_hold();
+    bit [37:0] lines [$];
+    int set = 1500;
+    int other = 1600;
+    int s0, s1, s2, s3, s4;
+    default_pools(3, 16);
+
+    // full set with a dirty line in way 0, the first victim
+    void'(push_config(1, 32'd200));
+    lines.push_back(line_of(set, 0));
+    install(lines, ST_EXCLUSIVE_DIRTY);
+    lines.delete();
+    for (int k = 1; k < 12; k++) lines.push_back(line_of(set, k));
+    install(lines, ST_SHARED_CLEAN);
+    install('{line_of(other, 0)}, ST_EXCLUSIVE_DIRTY);
+
+    // eviction of the dirty line under victim_ready low, then READ and INVALIDATE of it
+    auto_fill = 0;
+    void'(hold_miss(line_of(set, 12), ST_SHARED_CLEAN, 16'h0512));
+    void'(hold_miss(line_of(set, 13), ST_SHARED_CLEAN, 16'h0513));
+    drain();
+    victim_ready_low = 1;
+    s0 = push_fill(take_held_fill(line_of(set, 12)));
+    s1 = push_request(OP_READ, {line_of(set, 0), 6'd0}, 16'h0500);
+    s2 = push_request(OP_INVALIDATE, {line_of(set, 0), 6'd0}, 16'h0500);
+    s3 = push_request(OP_INVALIDATE, {line_of(other, 0), 6'd0}, 16'h0600);
+    s4 = push_request(OP_READ, {line_of(other, 7), 6'd0}, 16'h0607);
+    wait_edges(50);
+    victim_ready_low = 0;
+    auto_fill = 1;
+    drain();
+    expect_step(s0, step_result[s0].victims == 1 && step_result[s0].victim0[40] == 1'b1, "dirty eviction of way 0");
+    expect_step(s1, !step_result[s1].hit, "READ of the evicted line misses");
+    expect_step(s3, step_result[s3].victims == 1, "INVALIDATE of a dirty line sends its own victim");
+
+    // the other order, with the READ two cycles after the evicting fill
+    void'(push_fill(take_held_fill(line_of(set, 13))));
+    drain();
+    auto_fill = 0;
+    void'(hold_miss(line_of(set, 14), ST_EXCLUSIVE_CLEAN, 16'h0514));
+    void'(push_request(OP_WRITEBACK, {line_of(set, 1), 6'd0}, 16'h0501));
+    drain();
+    victim_ready_low = 1;
+    s0 = push_fill(take_held_fill(line_of(set, 14)));
+    s1 = push_request(OP_INVALIDATE, {line_of(set, 1), 6'd0}, 16'h0501);
+    s2 = push_request(OP_READ_UNIQUE, {line_of(set, 1), 6'd0}, 16'h0501);
+    wait_edges(30);
+    victim_ready_low = 0;
+    auto_fill = 1;
+    release_held();
+    drain();
+
+    // dirty evictions under random victim backpressure
+    lines.delete();
+    for (int k = 0; k < 12; k++) lines.push_back(line_of(other, 20 + k));
+    install(lines, ST_SHARED_DIRTY);
+    hot_sets = '{other, set};
+    present_percent = 40;
+    mix_writeback = 25;
+    mix_invalidate = 20;
+    victim_ready_percent = 25;
+    fill_delay_max = 1;
+    run_traffic(1500, "dirty traffic, victim backpressure");
+    victim_ready_percent = 100;
+    drain();
+    $display("responses held behind victims: %0d", n_held);
+  endtask
+
+  task automatic test_opcodes();
+    int set = 1900;
+    int s [$];
+    default_pools(4, 16);
+
+    // registers: reset values, masks, read-only and unlisted registers
+    for (int k = 0; k < 16; k++) void'(push_config(k, 32'h0, 1'b0));
+    for (int k = 0; k < 16; k++) void'(push_config(k, 32'hffff_ffff, 1'b0));
+    for (int k = 0; k < 16; k++) void'(push_config(k, 32'hffff_ffff, 1'b1));
+    for (int k = 0; k < 16; k++) void'(push_config(k, 32'h0, 1'b1));
+    void'(push_config(7, 32'h0000_0000));
+    void'(push_config(4, 32'h0000_000f));
+    void'(push_config(0, 32'd120));
+    void'(push_config(1, 32'd32));
+    void'(push_config(2, 32'd96));
+    void'(push_config(3, 32'd40));
+    drain();
+
+    // WRITEBACK and INVALIDATE on hits and misses
+    install('{line_of(set, 0), line_of(set, 1), line_of(set, 2)}, ST_SHARED_CLEAN);
+    install('{line_of(set, 3)}, ST_EXCLUSIVE_DIRTY);
+    s.push_back(push_request(OP_WRITEBACK, {line_of(set, 0), 6'd0}, 16'h0900));
+    s.push_back(push_request(OP_WRITEBACK, {line_of(set, 0), 6'd0}, 16'h0900, 6));
+    s.push_back(push_request(OP_WRITEBACK, {line_of(set, 9), 6'd0}, 16'h0909));
+    s.push_back(push_request(OP_INVALIDATE, {line_of(set, 1), 6'd0}, 16'h0901));
+    s.push_back(push_request(OP_INVALIDATE, {line_of(set, 3), 6'd0}, 16'h0903));
+    s.push_back(push_request(OP_INVALIDATE, {line_of(set, 8), 6'd0}, 16'h0908));
+    s.push_back(push_request(OP_INVALIDATE, {line_of(set, 0), 6'd0}, 16'h0900));
+    s.push_back(push_request(OP_READ, {line_of(set, 2), 6'd0}, 16'h0902));
+    s.push_back(push_request(OP_READ_UNIQUE, {line_of(set, 2), 6'd0}, 16'h0902));
+    s.push_back(push_request(OP_WRITEBACK, {line_of(set, 2), 6'd0}, 16'h0902));
+    s.push_back(push_request(OP_READ, {line_of(set, 2), 6'd0}, 16'h0902));
+    s.push_back(push_request(OP_READ_UNIQUE, {line_of(set, 2), 6'd0}, 16'h0902));
+    drain();
+    expect_step(s[0], step_result[s[0]].hit && step_result[s[0]].commands == 1, "WRITEBACK hit");
+    expect_step(s[2], !step_result[s[2]].hit && step_result[s[2]].commands == 0, "WRITEBACK miss");
+    expect_step(s[3], step_result[s[3]].hit && step_result[s[3]].victims == 0, "INVALIDATE of a clean line");
+    expect_step(s[4], step_result[s[4]].hit && step_result[s[4]].victims == 1, "INVALIDATE of a dirty line");
+    expect_step(s[5], !step_result[s[5]].hit, "INVALIDATE miss");
+
+    // reserved opcodes
+    for (int op = 5; op < 16; op++) void'(push_request(4'(op), {line_of(set, 2), 6'd0}, 16'h0902));
+    void'(push_request(OP_READ, {line_of(set, 2), 6'd0}, 16'h0902));
+    drain();
+
+    // fills that install nothing, and a second fill of a present line
+    begin
+      int id;
+      auto_fill = 0;
+      void'(push_request(OP_READ, {line_of(set, 20), 6'd0}, 16'h0920));
+      void'(push_request(OP_READ, {line_of(set, 21), 6'd0}, 16'h0921));
+      void'(push_request(OP_READ, {line_of(set, 22), 6'd0}, 16'h0922));
+      void'(push_request(OP_READ, {line_of(set, 23), 6'd0}, 16'h0923));
+      void'(push_request(OP_READ, {line_of(set, 24), 6'd0}, 16'h0924));
+      drain();
+      for (int k = 20; k < 25; k++) begin
+        bit [63:0] d = take_held_fill(line_of(set, k));
+        case (k)
+          20: d[40:38] = 3'b000;
+          21: d[40:38] = 3'b011;
+          22: d[40:38] = 3'b100;
+          23: d[40:38] = 3'b111;
+          default: begin
+            d[40:38] = ST_EXCLUSIVE_CLEAN;
+            d[48] = 1'b1;
+          end
+        endcase
+        void'(push_fill(d));
+      end
+      void'(push_request(OP_READ, {line_of(set, 20), 6'd0}, 16'h0920));
+      void'(push_request(OP_READ, {line_of(set, 24), 6'd0}, 16'h0924));
+      drain();
+      auto_fill = 1;
+      fill_state_override[line_of(set, 20)] = ST_SHARED_CLEAN;
+      release_held();
+      drain();
+      id = allocate_id();
+      void'(push_fill(make_fill(line_of(set, 20), ST_SHARED_DIRTY, id, 1'b0, 2'd2)));
+      void'(push_request(OP_READ, {line_of(set, 20), 6'd0}, 16'h0920));
+      drain();
+    end
+
+    // mixed opcodes under random backpressure
+    hot_sets = '{set, 1901, 64};
+    mix_reserved = 4;
+    mix_writeback = 25;
+    mix_invalidate = 25;
+    rsp_ready_percent = 60;
+    victim_ready_percent = 60;
+    run_traffic(1500, "all opcodes");
+    drain();
+  endtask
+
+  task automatic test_contend();
+    default_pools(5, 40);
+    present_percent = 30;
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+    wide_sets = 1;
+    run_traffic(1500, "contention, receivers ready");
+    rsp_ready_percent = 70;
+    victim_ready_percent = 70;
+    run_traffic(1500, "contention, backpressure");
+    drain();
+    $display("cycles with both ports waiting: %0d", n_both_waiting);
+    if (n_both_waiting < 200) fail("bench: too few cycles with both ports waiting");
+  endtask
+
+  task automatic test_config();
+    int s0, s1, s2, s3, s4, s5;
+    bit [43:0] a;
+    default_pools(5, 20);
+
+    // a threshold write flips the verdict exactly at the CONFIG
+    a = {line_of(1700, 0), 6'd9};
+    void'(push_request(OP_WRITEBACK, a, 16'h2222));
+    s0 = push_request(OP_WRITEBACK, a, 16'h2222, 8);
+    void'(push_config(2, 32'(9'(-1))));
+    s1 = push_request(OP_WRITEBACK, a, 16'h2222);
+    void'(push_config(0, 32'(9'(-1))));
+    s2 = push_request(OP_WRITEBACK, a, 16'h2222);
+    void'(push_config(4, 32'b0011));
+    s3 = push_request(OP_WRITEBACK, a, 16'h2222);
+    void'(push_config(1, 32'(9'(-3))));
+    void'(push_config(4, 32'b1110));
+    s4 = push_request(OP_WRITEBACK, a, 16'h2222);
+    void'(push_config(4, 32'b1111));
+    void'(push_config(5, 32'd7));
+    s5 = push_request(OP_READ, {line_of({6'd3, 5'd7}, 1), 6'd0}, 16'h2223);
+    drain();
+    expect_step(s0, step_result[s0].response[22] == 0, "not dead before the write");
+    expect_step(s1, step_result[s1].response[22] == 1, "dead after the write");
+    expect_step(s2, step_result[s2].response[19] == 1, "bypass after the write");
+    expect_step(s3, step_result[s3].response[22] == 0 && step_result[s3].response[19] == 1, "dead disabled");
+    expect_step(s4, step_result[s4].response[21:20] == 2 && step_result[s4].response[19] == 0, "predictor disabled");
+    expect_step(s5, step_result[s5].sampled, "new sampled set");
+
+    // random threshold, enable and sample-select writes in mid-traffic
+    hot_sets = '{{6'd3, 5'd7}, {6'd9, 5'd0}, {6'd20, 5'd7}, 900, 901};
+    mix_config = 8;
+    config_registers = '{0, 1, 2, 3, 4, 5, 5};
+    offsets = '{6'd0, 6'd1};
+    pcs = '{16'h1111, 16'h2222, 16'h3333};
+    run_traffic(1200, "configuration changes, receivers ready");
+    rsp_ready_percent = 70;
+    victim_ready_percent = 80;
+    run_traffic(1000, "configuration changes, backpressure");
+    mix_config = 0;
+    void'(push_config(8, 0, 0));
+    void'(push_config(9, 0, 0));
+    drain();
+  endtask
+
+  task automatic test_train();
+    int sampled = {6'd5, 5'd0};
+    int plain = 1234;
+    bit [43:0] a;
+    bit [43:0] b;
+    index_set_t index;
+    int s [$];
+    default_pools(2, 8);
+    void'(push_config(3, 32'd255));
+
+    // one line trained down by sampler hits; plain-set requests with the same PC read the trained rows
+    a = {line_of(sampled, 0), 6'd4};
+    b = {line_of(plain, 0), 6'd4};
+    fill_state_override[a[43:6]] = ST_SHARED_CLEAN;
+    void'(push_request(OP_READ, a, 16'h4321));
+    drain();
+    for (int round = 0; round < 3; round++) begin
+      s.push_back(push_request(OP_READ, a, 16'h4321, 6));
+      s.push_back(push_request(OP_WRITEBACK, b, 16'h4321, 2));
+      s.push_back(push_request(OP_WRITEBACK, {b[43:3], 3'd5}, 16'h4321, 2));
+      s.push_back(push_request(OP_WRITEBACK, b, 16'h4321, 2));
+      s.push_back(push_request(OP_WRITEBACK, b, 16'h4321, 2));
+      s.push_back(push_request(OP_INVALIDATE, b, 16'h4321, 2));
+    end
+    drain();
+    expect_step(s[0], step_result[s[0]].trained, "sampler hit trains down");
+    expect_step(s[3], step_result[s[3]].sum < step_result[s[1]].sum, "training visible six cycles later");
+    expect_step(s[9], step_result[s[9]].sum < step_result[s[7]].sum, "second training visible six cycles later");
+    expect_step(s[7], step_result[s[7]].sum == step_result[s[4]].sum, "no training between rounds");
+
+    // the skip rule: accesses of one row at 2, 4 and 6 cycles
+    for (int k = 0; k < 4; k++) s.push_back(push_request(OP_READ, a, 16'h4321, 2));
+    s.push_back(push_request(OP_READ, a, 16'h4321, 6));
+    void'(push_config(8, 0, 0));
+    drain();
+    expect_step(s[19], step_result[s[19]].skipped, "access two cycles after skipped");
+
+    // saturate down with repeated hits, then up with evictions in one row
+    for (int k = 0; k < 36; k++) void'(push_request(OP_READ, a, 16'h4321, 6));
+    void'(push_request(OP_WRITEBACK, b, 16'h4321, 2));
+    drain();
+    model.apply_training(edge_count);
+    index = feature_index(16'h4321, a);
+    if (model.weight_of(0, index[0]) != -32) fail("bench: weight did not reach -32");
+    for (int round = 0; round < 5; round++) begin
+      for (int k = 0; k < 9; k++) begin
+        void'(push_request(OP_READ, {line_of(sampled, 10 + k), 6'd4}, 16'h4321, 6));
+        void'(push_request(OP_WRITEBACK, b, 16'h4321, 2));
+      end
+      drain();
+    end
+    void'(push_request(OP_INVALIDATE, {line_of(sampled, 10), 6'd4}, 16'h4321));
+    for (int k = 0; k < 9; k++) void'(push_request(OP_READ, {line_of(sampled, 40 + k), 6'd4}, 16'h4321, 6));
+    drain();
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 9; k++) void'(push_request(OP_READ, {line_of(sampled, 40 + k), 6'd4}, 16'h4321, 6));
+      drain();
+    end
+    model.apply_training(edge_count);
+    $display("table 0 weight for PC 4321: %0d", model.weight_of(0, index[0]));
+    if (model.weight_of(0, index[0]) != 31) fail("bench: weight did not reach 31");
+
+    // random demand traffic over sampled sets with few PCs
+    void'(push_config(3, 32'd20));
+    void'(push_config(1, 32'(9'(-4))));
+    void'(push_config(2, 32'(9'(-6))));
+    void'(push_config(0, 32'(9'(12))));
+    hot_sets = '{sampled, {6'd6, 5'd0}, {6'd7, 5'd0}, plain};
+    pcs = '{16'h4321, 16'h0f0f, 16'h5a5a};
+    offsets = '{6'd4, 6'd5, 6'd12};
+    mix_read = 60;
+    mix_read_unique = 25;
+    mix_writeback = 10;
+    mix_invalidate = 5;
+    present_percent = 50;
+    run_traffic(1600, "training traffic");
+    void'(push_config(8, 0, 0));
+    drain();
+  endtask
+
+  task automatic test_random();
+    default_pools(8, 28);
+    wide_sets = 1;
+    mix_config = 2;
+    mix_reserved = 2;
+    config_registers = '{0, 1, 2, 3, 4, 5};
+    fill_delay_max = 12;
+    rsp_ready_percent = 65;
+    victim_ready_percent = 55;
+    run_traffic(2500, "random, backpressure");
+    rsp_ready_percent = 95;
+    victim_ready_percent = 30;
+    run_traffic(1500, "random, victim stalls");
+    rsp_ready_percent = 100;
+    victim_ready_percent = 100;
+    void'(push_config(8, 0, 0));
+    void'(push_config(9, 0, 0));
+    drain();
+  endtask
+
+  // Stimulus that breaks the mesh stop's rules, to show the checks firing
+  task automatic test_selftest();
+    default_pools(2, 8);
+    if (selftest == "id") begin
+      void'(push_step(1'b0, make_flit(OP_READ, {line_of(5, 0), 6'd0}, 16'h1), 2, 9));
+      void'(push_step(1'b0, make_flit(OP_READ, {line_of(5, 1), 6'd0}, 16'h1), 2, 9));
+    end else if (selftest == "order") begin
+      auto_fill = 0;
+      void'(push_request(OP_READ, {line_of(5, 0), 6'd0}, 16'h1));
+      drain();
+      void'(push_request(OP_INVALIDATE, {line_of(5, 0), 6'd0}, 16'h1));
+      auto_fill = 1;
+    end
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run control
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1;
+    progress("end");
+    $display("summary: test=%s seed=%0d edges=%0d resets=%0d configs=%0d dead=%0d bypass=%0d both_waiting=%0d no_room=%0d failures=%0d",
+             test_name, seed, edge_count, resets_done, n_configs, n_dead, n_bypass, n_both_waiting, n_no_room,
+             failures);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  always @(posedge clk) edge_count <= edge_count + 1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("selftest=%s", selftest));
+    if (selftest == "room") queue_places = 3;
+    if (selftest == "offer") queue_places = 5;
+    rng_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+    if (rng_state == 0) rng_state = 64'h1;
+    for (int id = 0; id < 128; id++) begin
+      id_busy[id] = 0;
+      check_inflight[id] = 0;
+      check_miss[id] = 0;
+      id_flit[id] = '0;
+      check_miss_line[id] = '0;
+    end
+    model = new();
+    rst_n = 1'b0;
+    reset_left = 5;
+    $display("llc_tag bench: test=%s seed=%0d period=%0.3f ns", test_name, seed, period_ns);
+
+    // a request waits through the first sweep
+    wait (edge_count >= 3);
+    first_access_pending = 1;
+    void'(push_request(OP_READ, {line_of(42, 0), 6'd0}, 16'h00aa));
+    wait_sweep();
+    drain();
+    if (selftest == "id" || selftest == "order") test_selftest();
+    else if (test_name == "workload") test_workload();
+    else if (test_name == "reset_mid") test_reset_mid();
+    else if (test_name == "reset_edge") test_reset_edge();
+    else if (test_name == "forward") test_forward();
+    else if (test_name == "errors") test_errors();
+    else if (test_name == "victim_hold") test_victim_hold();
+    else if (test_name == "opcodes") test_opcodes();
+    else if (test_name == "contend") test_contend();
+    else if (test_name == "config") test_config();
+    else if (test_name == "train") test_train();
+    else if (test_name == "random") test_random();
+    else fail($sformatf("unknown test %s", test_name));
+    drain();
+    finish_run();
+  end
+
+  // clock
+  initial begin
+    real half;
+    if (!$value$plusargs("period_ns=%f", half)) half = 1.0;
+    half = half / 2.0;
+    forever #(half) clk = ~clk;
+  end
+
+  // drive half a cycle ahead, sample a quarter cycle before the edge
+  initial begin
+    forever begin
+      @(negedge clk);
+      drive_inputs();
+      #(period_ns / 4.0);
+      evaluate(edge_count + 1);
+    end
+  end
+
+  // watchdog
+  initial begin
+    @(negedge clk);
+    wait (edge_count >= edge_limit);
+    fail($sformatf("watchdog: run exceeded %0d cycles", edge_limit));
+    finish_run();
+  end
+
+endmodule
