@@ -8,7 +8,7 @@ install lines, and the lines that they displace leave on the victim channel. Eve
 hit, write-back and install is passed to the slice's data arrays as a data-bank
 command. This document gives what is seen at the ports and in the configuration
 registers, with the cycle at which each output appears, so that you can verify
-the block from it. ``WAYS`` is 12 unless doc/plan.rst states otherwise.
+the block from it. ``WAYS`` is 14, as doc/plan.rst derives.
 
 Every signal is synchronous to the rising edge of ``clk``. A transfer on a
 valid/ready channel takes place at an edge at which both are sampled high.
@@ -209,7 +209,8 @@ Response
      - 0
 
 A CONFIG response carries only the ID, the opcode and, in [63:32], the register's
-value before the write. A reserved opcode is answered with the ID, the opcode and
+value before the write. CONFIG and the reserved opcodes neither read nor write the
+tags, and take no part in forwarding. A reserved opcode is answered with the ID, the opcode and
 the bad-opcode flag, all other bits 0. For a WRITEBACK and an INVALIDATE the
 verdict fields hold the predictor's output, which the block does not use.
 
@@ -553,16 +554,20 @@ The block works in slot pairs. A cycle that reads the tag macros is followed by 
 that writes them, so at most one request or fill is accepted in every two cycles.
 Exactly one of ``req_ready`` and ``fill_ready`` can be high in the cycle before an
 accepting edge, and neither in the cycle after it. The choice is made from the
-valids sampled one edge earlier: with both waiting the two ports take turns, with
-one waiting it is served, and with neither ``req_ready`` is offered.
+valids sampled one edge earlier: with both waiting the port named by the turn bit is
+offered, with one waiting it is offered, and with neither ``req_ready`` is offered.
+The turn bit names the port that was not served at the last acceptance, whether or
+not both were waiting then. A ready is offered only in the cycle before a read slot,
+so in every other cycle at most.
 
 A ready is also held low while the queue that the operation may use has no room
 left. The port is chosen first, so when the chosen port lacks room neither ready is
 offered. Each operation in flight keeps a place: a request one place in the response
 queue and one in the victim queue, a fill two places in the victim queue. Both
 queues hold four items, counting the output register. A place that an operation
-does not use is returned at its E5, or at E6 for a fill's second place, and a place
-freed by a transfer at an edge counts for the ready loaded at that edge.
+does not use is returned at its E5, or at E6 for a fill's second place. A place that
+is returned at an edge, or freed by a transfer at that edge, counts for the ready
+loaded at the same edge.
 
 Counted from the accepting edge E0 of an uncontended operation:
 

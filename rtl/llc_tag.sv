@@ -3,7 +3,7 @@
 module llc_tag
   import llc_tag_pkg::*;
 #(
-  parameter int WAYS = 12
+  parameter int WAYS = 14
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -1,0 +1,119 @@
+# llc_tag own checks
+
+SHELL := /bin/bash
+CHECKS_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+CHECKS_ROOT := $(abspath $(dir $(CHECKS_MK))..)
+CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
+CHECKS_THREADS := 4
+CHECKS_MACROS := fakeram7_2048x39 fakeregfile_128x64 fakeram7_64x256
+CHECKS_NETLIST := $(CHECKS_BUILD)/llc_tag_final.v
+CHECKS_MODELS := $(CHECKS_BUILD)/cells.v
+
+# Each run is cut after an hour, which counts as a failure.
+CHECKS_OPENROAD = cd $(CHECKS_ROOT) && set -o pipefail && timeout 3600 openroad -exit -no_init -threads $(CHECKS_THREADS)
+CHECKS_PYTHON = cd $(CHECKS_ROOT) && set -o pipefail && timeout 7200 python3
+
+OWN_CHECKS := check-utilization check-slvt-share check-hold-buffer-share check-clock-tree \
+	check-idle-power check-scan-shift check-xprop-reset
+OWN_CHECK_CASES := case-utilization case-slvt-share case-hold-buffer-share case-clock-tree \
+	case-idle-power case-scan-shift case-xprop-reset
+
+.PHONY: own-checks own-check-cases checks-netlist $(OWN_CHECKS) $(OWN_CHECK_CASES)
+
+# every check, each run to its end
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(CHECKS_MK) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# checks on the databases
+check-utilization:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_OPENROAD) scripts/check_utilization.tcl | tee $(CHECKS_BUILD)/utilization.log
+
+check-slvt-share:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_OPENROAD) scripts/check_slvt_share.tcl | tee $(CHECKS_BUILD)/slvt_share.log
+
+check-hold-buffer-share:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_OPENROAD) scripts/check_hold_buffers.tcl | tee $(CHECKS_BUILD)/hold_buffer_share.log
+
+check-clock-tree:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_OPENROAD) scripts/check_clock_tree.tcl | tee $(CHECKS_BUILD)/clock_tree.log
+
+# netlist of the latest database, with models of the kit's cells
+checks-netlist:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_OPENROAD) scripts/write_netlist.tcl | tee $(CHECKS_BUILD)/netlist.log
+	$(CHECKS_PYTHON) scripts/cell_models.py $(CHECKS_NETLIST) $(CHECKS_MODELS) --skip $(CHECKS_MACROS)
+
+# simulations of that netlist
+check-idle-power: checks-netlist
+	$(CHECKS_PYTHON) scripts/check_idle_power.py | tee $(CHECKS_BUILD)/idle_power.log
+
+check-scan-shift: checks-netlist
+	$(CHECKS_PYTHON) scripts/check_scan_shift.py | tee $(CHECKS_BUILD)/scan_shift.log
+
+check-xprop-reset: checks-netlist
+	$(CHECKS_PYTHON) scripts/check_xprop_reset.py | tee $(CHECKS_BUILD)/xprop_reset.log
+
+# Run each check on its bad input in tests/cases. A case passes when its check
+# fails by its verdict, not because it could not run.
+own-check-cases:
+	@failed=""; \
+	for case in $(OWN_CHECK_CASES); do \
+		$(MAKE) --no-print-directory -f $(CHECKS_MK) $$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bad inputs not failed by their checks:$$failed"; exit 1; fi; \
+	echo "every check failed its bad input"
+
+CHECKS_CASE_LOG = $(CHECKS_BUILD)/cases/$@.log
+CHECKS_CASE_OPENROAD = timeout 600 openroad -exit -no_init -threads $(CHECKS_THREADS)
+
+case-utilization:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	cd $(CHECKS_ROOT) && UTILIZATION_DB=tests/cases/utilization_low.def $(CHECKS_CASE_OPENROAD) scripts/check_utilization.tcl | tee $(CHECKS_CASE_LOG)
+	grep -qx 'utilization: FAIL' $(CHECKS_CASE_LOG)
+
+case-slvt-share:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	cd $(CHECKS_ROOT) && CHECK_DB=tests/cases/slvt_heavy.def $(CHECKS_CASE_OPENROAD) scripts/check_slvt_share.tcl | tee $(CHECKS_CASE_LOG)
+	grep -qx 'slvt_share: FAIL' $(CHECKS_CASE_LOG)
+
+case-hold-buffer-share:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	cd $(CHECKS_ROOT) && CHECK_DB=tests/cases/hold_buffers_heavy.def $(CHECKS_CASE_OPENROAD) scripts/check_hold_buffers.tcl | tee $(CHECKS_CASE_LOG)
+	grep -qx 'hold_buffer_share: FAIL' $(CHECKS_CASE_LOG)
+
+case-clock-tree:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	cd $(CHECKS_ROOT) && CHECK_DB=tests/cases/clock_tree_skewed.def CLOCK_SPEF=tests/cases/clock_tree_skewed.spef \
+		CLOCK_SDC=tests/cases/clock_tree_skewed.sdc CLOCK_TABLE=$(CHECKS_BUILD)/cases/clock_tree.rst \
+		$(CHECKS_CASE_OPENROAD) scripts/check_clock_tree.tcl | tee $(CHECKS_CASE_LOG)
+	grep -qx 'clock_tree: FAIL' $(CHECKS_CASE_LOG)
+
+case-idle-power:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	cd $(CHECKS_ROOT) && timeout 600 python3 scripts/check_idle_power.py \
+		--reports tests/cases/idle_power_busy.rpt tests/cases/idle_power_idle.rpt | tee $(CHECKS_CASE_LOG)
+	grep -qx 'idle_power: FAIL' $(CHECKS_CASE_LOG)
+
+case-scan-shift:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	cd $(CHECKS_ROOT) && python3 scripts/cell_models.py tests/cases/scan_chains_broken.v $(CHECKS_BUILD)/cases/scan_cells.v
+	cd $(CHECKS_ROOT) && timeout 600 python3 scripts/check_scan_shift.py --netlist tests/cases/scan_chains_broken.v \
+		--models $(CHECKS_BUILD)/cases/scan_cells.v --chains tests/cases/scan_chains_small.txt \
+		--folder $(CHECKS_BUILD)/cases/scan_shift | tee $(CHECKS_CASE_LOG)
+	grep -qx 'scan_shift: FAIL' $(CHECKS_CASE_LOG)
+
+case-xprop-reset:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	cd $(CHECKS_ROOT) && python3 scripts/cell_models.py tests/cases/xprop_unreset_valid.v $(CHECKS_BUILD)/cases/xprop_cells.v
+	cd $(CHECKS_ROOT) && timeout 600 python3 scripts/check_xprop_reset.py --netlist tests/cases/xprop_unreset_valid.v \
+		--models $(CHECKS_BUILD)/cases/xprop_cells.v --folder $(CHECKS_BUILD)/cases/xprop_reset | tee $(CHECKS_CASE_LOG)
+	grep -qx 'xprop_reset: FAIL' $(CHECKS_CASE_LOG)
