@@ -1,0 +1,71 @@
+# Layout picture from a DEF
+#
+# klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd width=900]
+
+import glob
+import os
+
+import klayout.db as db
+import klayout.lay as lay
+
+platform = os.path.expandvars("$FLOW_HOME/platforms/asap7")
+def_path = globals()["def"]
+png_path = globals()["png"]
+width = int(globals().get("width", "900"))
+
+# Read the DEF with the technology, cell and macro abstracts
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + sorted(
+    glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef")) + sorted(
+    glob.glob(f"{platform}/lef/fake*.lef"))
+config.read_lef_with_def = False
+config.produce_cell_outlines = True
+config.macro_resolution_mode = 1
+options.lefdef_config = config
+source = db.Layout()
+source.read(def_path, options)
+top = source.top_cell()
+print(f"layout_picture: read {def_path}")
+
+# Redraw each instance as a box: macros, logic cells, and taps and fill apart
+picture = db.Layout()
+picture.dbu = source.dbu
+canvas = picture.create_cell(top.name)
+layers = {name: picture.layer(number, 0) for number, name in enumerate(["die", "logic", "physical", "macro"], 1)}
+canvas.shapes(layers["die"]).insert(top.bbox())
+counts = {"logic": 0, "physical": 0, "macro": 0}
+for instance in top.each_inst():
+    master = instance.cell.name
+    if not instance.cell.is_library_cell() and master.lower().startswith("via"):
+        continue
+    if master.startswith("fake"):
+        kind = "macro"
+    elif master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        kind = "physical"
+    else:
+        kind = "logic"
+    counts[kind] += 1
+    canvas.shapes(layers[kind]).insert(instance.bbox())
+print(f"layout_picture: {counts['macro']} macros, {counts['logic']} cells, {counts['physical']} taps and fill")
+
+# Colour the kinds and save the picture
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.show_layout(picture, False)
+view.clear_layers()
+for name, colour, pattern in [("die", 0x000000, 1), ("physical", 0xd0d0d0, 0), ("logic", 0x2f7fbf, 0), ("macro", 0xc05020, 0)]:
+    props = lay.LayerPropertiesNode()
+    props.source = f"{list(layers).index(name) + 1}/0"
+    props.fill_color = colour
+    props.frame_color = colour
+    props.dither_pattern = pattern
+    props.width = 1
+    view.insert_layer(view.end_layers(), props)
+view.max_hier()
+view.zoom_fit()
+box = top.dbbox()
+height = int(width * box.height() / box.width())
+view.save_image(png_path, width, height)
+print(f"layout_picture: wrote {png_path} ({width} x {height})")
