@@ -15,9 +15,9 @@ include scripts/checks.mk
 
 all: place
 
-# sources, bench and mutants
+# sources, bench, coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed database
 early: place

@@ -57,7 +57,8 @@
       "+test=contend +seed=8",
       "+test=config +seed=9",
       "+test=train +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=model_cases +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

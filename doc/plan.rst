@@ -12,8 +12,10 @@ gives the structure that implements it.
 Sizes
 -----
 
-``WAYS`` is 12. It may lie between 10 and 14, and is set from the cell count of
-the first synthesis (runs/synthesis.rst).
+``WAYS`` is 14. It may lie between 10 and 14 and was set from the cell count of the
+first synthesis, which gave 23,957 cells at 12 ways against about 48,000 planned
+(runs/001_trial_synthesis.rst). Each way adds about 1,000 cells, so 14 ways comes
+nearest.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +45,7 @@ the first synthesis (runs/synthesis.rst).
      - 1,556 each
      - 64 sampled sets
 
-At 12 ways the 21 macros cover 46,998 um2.
+At 14 ways the 23 macros cover 53,772 um2.
 
 A tag entry is 32 bits (27-bit tag, 3-bit state, 2-bit age) and is stored with 7
 check bits of a (39,32) SEC-DED code, which fills the 39-bit word. A weight row
@@ -166,3 +168,64 @@ Scan
 Every flop is a scan flop on one of 16 chains of about equal length, stitched in
 placement order. ASAP7's scan flop has only an inverted output, so each chain inverts
 once per flop. While ``scan_en`` is high every macro enable is held low.
+
+Floorplan
+---------
+
+The outline follows from the starting utilization of 53% and an aspect ratio of 1.6.
+The macros cover 53,772 um2 and the synthesized cells, with scan flops, 3,870 um2, so
+the core is 57,642 / 0.53 = 108,759 um2, or 417.3 x 260.8 um.
+
+The 14 tag macros stand in one row along the north edge as seven facing pairs. The
+kit's macros have all their pins on one long edge, so one macro of each pair is
+mirrored and both pin edges face the pair's channel. The macros are flipped so that
+clock, address and enables are at the south end of the channel and read data at the
+north end. The row takes 14 x 20.33 = 284.6 um, which leaves seven channels of
+18.91 um. A channel holds about 390 M5 tracks at the 48 nm pitch for the 184 pin nets
+of a pair. With an odd ``WAYS`` the last macro stands alone at the east end with a
+channel of its own. Read data runs down each channel during S1 to capture flops at
+its mouth, where correction and compare for the pair sit.
+
+The band below the tag row is 94 um tall and holds the logic. The six weight tables
+stand near the centre in facing pairs beside the request ingress, and the three
+sampler macros toward the east end, because training is on no latency path. Soft
+placement blockages keep logic out of the mouths of the tag channels. The rows stop
+1.08 um short of every macro, which serves as the keep-out.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - South, near the centre
+     - ``req_*``, ``rsp_*``, ``clk``, ``rst_n``, ``scan_*``
+   * - West, within the band
+     - ``fill_*``, ``victim_*``
+   * - East, within the band
+     - ``bank_cmd*``
+
+The north edge has no pins. Signals route on M2 to M7.
+
+Power grid
+----------
+
+M1 rails and M2 followpins feed the rows. Straps run on M5 and M6, and M7 straps carry
+the block's supply pins, into which the chip grid on M8 and M9 ties. Each macro is
+joined to the M5 and M6 straps by a macro grid. Static IR drop is judged with feed
+points where an assumed chip M8 strap every 20 um crosses an M7 strap, and the macros
+are counted at 4, 2 and 3 mW. The limit of 3% is 21 mV at the typical corner's 0.7 V.
+
+Timing budgets
+--------------
+
+The period is 1,000 ps with 30 ps of setup uncertainty and a 5% derate. An input
+with the mesh stop's 450 ps leaves about 500 ps for the wire from the pin and the
+logic before the first register, after uncertainty and setup, so every input is
+registered at once and the readies depend only on registers. An output with a 450 ps
+budget leaves about 520 ps from the clock to the pin, and the data-bank command's
+350 ps leaves 620 ps for a wire across the band to the east edge.
+
+The tag macro's clock-to-output is 218 ps, 240 ps with the 10% derate that applies to
+a macro with a typical view only. S1 then has about 700 ps for the wire down a channel
+of up to 167 um and the syndrome, which is formed before the capture flops. S2 has the
+whole cycle for correction, forwarding and compare.

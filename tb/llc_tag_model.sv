@@ -4,7 +4,7 @@
 
 package llc_tag_model_pkg;
 
-  localparam int WAYS = 12;
+  localparam int WAYS = 14;
   localparam int SETS = 2048;
   localparam int ROWS = 64;
   localparam int ENTRIES = 8;

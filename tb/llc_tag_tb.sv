@@ -63,6 +63,7 @@ module llc_tag_tb;
     longint    made;
     longint    seq;
     bit        second;
+    int        step;
   } expected_victim_t;
 
   typedef struct {
@@ -77,6 +78,14 @@ module llc_tag_tb;
     bit [63:0] data;
     longint    due;
   } pending_fill_t;
+
+  typedef struct {
+    int        write;
+    int        read;
+    int        reread;
+    int        way;
+    int        position;
+  } plant_t;
 
   // run settings
   string  test_name = "workload";
@@ -108,7 +117,9 @@ module llc_tag_tb;
   bit        check_inflight [128];
   bit        check_miss [128];
   bit [37:0] check_miss_line [128];
+  int        check_line_count [128];
   int        outstanding_line [bit [37:0]];
+  int        line_requests [bit [37:0]];
 
   // stimulus allocation
   bit        id_busy [128];
@@ -129,6 +140,8 @@ module llc_tag_tb;
   int             step_number = 0;
   llc_tag_model_pkg::result_t step_result [int];
   longint         step_edge [int];
+  longint         step_response_edge [int];
+  longint         step_victim_edge [int];
 
   // traffic settings
   bit     random_traffic = 1'b0;
@@ -183,12 +196,14 @@ module llc_tag_tb;
   int     queue_places = 4;
   longint place_returns [$];
   int     held_responses = 0;
-  int     held_victims_fewest = 0;
-  int     held_victims_most = 0;
+  int     held_victims = 0;
   bit     turn_known = 1'b0;
   bit     turn_fill = 1'b0;
-  int     missed_offers = 0;
+  bit     turn_from_one = 1'b0;
+  int     n_turn_from_one = 0;
+  bit     slot_parity = 1'b0;
   int     n_no_room = 0;
+  int     n_offers = 0;
 
   // statistics
   int     n_requests = 0;
@@ -268,7 +283,7 @@ module llc_tag_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus tasks
 
   function automatic bit [43:0] make_address(int set, bit [26:0] line_tag, bit [5:0] offset);
     return {line_tag, 11'(set), offset};
@@ -389,7 +404,9 @@ module llc_tag_tb;
     end
     roll = rand_below(100);
     if (roll < mix_reserved) begin
-      flit = make_flit(4'(5 + rand_below(11)), 44'({rand32(), rand32()}), 16'(rand32()));
+      bit [43:0] address = 44'({rand32(), rand32()});
+      if (chance(50)) address[16:6] = 11'(hot_sets[rand_below(hot_sets.size())]);
+      flit = make_flit(4'(5 + rand_below(11)), address, 16'(rand32()));
       return 1;
     end
     roll = rand_below(mix_read + mix_read_unique + mix_writeback + mix_invalidate);
@@ -440,6 +457,7 @@ module llc_tag_tb;
       check_miss[id] = 0;
     end
     outstanding_line.delete();
+    line_requests.delete();
     locked_line.delete();
     fills.delete();
     held_fills.delete();
@@ -572,8 +590,9 @@ module llc_tag_tb;
       expected_victim_t v;
       v.data = k == 0 ? r.victim0 : r.victim1;
       v.accepted = e;
-      v.made = e + longint'(k == 0 ? r.victim0_delay : r.victim1_delay);
+      v.made = e + longint'(k == 0 ? r.victim0_delay : r.victim1_delay) - longint'(selftest == "latency");
       v.second = k == 1;
+      v.step = step;
       v.seq = victim_seq_next;
       victim_seq_next++;
       if (r.is_request && v.data[37:0] == r.line) depends = v.seq;
@@ -592,7 +611,7 @@ module llc_tag_tb;
       x.data = r.response;
       x.flit = flit;
       x.accepted = e;
-      x.earliest = e + 6;
+      x.earliest = e + (selftest == "latency" ? 5 : 6);
       x.depends = depends;
       x.step = step;
       if (depends >= 0) n_held++;
@@ -610,8 +629,14 @@ module llc_tag_tb;
     if (check_inflight[id]) fail($sformatf("stimulus: transaction ID %0d accepted while in flight", id));
     check_inflight[id] = 1;
     check_miss[id] = 0;
-    if (op <= OP_INVALIDATE && outstanding_line.exists(flit[43:6]))
-      fail($sformatf("stimulus: request for line %h while its miss is outstanding", flit[43:6]));
+    if (op <= OP_INVALIDATE) begin
+      bit [37:0] line = flit[43:6];
+      if (outstanding_line.exists(line))
+        fail($sformatf("stimulus: request for line %h accepted while its miss is outstanding", line));
+      if (line_requests.exists(line)) line_requests[line]++;
+      else line_requests[line] = 1;
+      check_line_count[id] = line_requests[line];
+    end
 
     r = model.request(flit, e);
     if (selftest == "model" && n_requests == 20) r.response[11] ^= 1'b1;
@@ -680,6 +705,11 @@ module llc_tag_tb;
     if (demand_miss) begin
       bit [37:0] line = x.flit[43:6];
       if (outstanding_line.exists(line)) fail($sformatf("stimulus: two misses of line %h outstanding", line));
+
+      // the miss was outstanding from its acceptance, so no other request for the line may have come since
+      if (line_requests[line] != check_line_count[id])
+        fail($sformatf("stimulus: request for line %h accepted while a READ of it (id %0d) was outstanding as a miss",
+                       line, id));
       outstanding_line[line] = id;
       check_miss[id] = 1;
       check_miss_line[id] = line;
@@ -712,14 +742,22 @@ module llc_tag_tb;
           if (int'(e - x.accepted) > max_response_latency) max_response_latency = int'(e - x.accepted);
         end
         last_response_taken = e;
+        if (x.step >= 0) step_response_edge[x.step] = e;
         n_responses++;
         response_taken(x);
       end
-    end else if (rsp_expected.size() > 0 && !relaxed) begin
+    end else if (rsp_expected.size() > 0 && !relaxed && rsp_ready) begin
+      // the head response waits only for E6, the one ahead of it and its victim records
       expected_response_t x = rsp_expected[0];
-      if (e == x.earliest && x.depends < 0 && last_response_taken <= x.accepted + 4 && rsp_ready)
-        fail($sformatf("response id=%0d not presented at E6 of an uncontended request (accepted at %0d)",
-                       x.data[6:0], x.accepted));
+      longint due = x.earliest;
+      if (last_response_taken + 1 > due) due = last_response_taken + 1;
+      if (x.depends >= 0) begin
+        if (!victim_taken_edge.exists(x.depends)) due = edge_limit;
+        else if (victim_taken_edge[x.depends] + 1 > due) due = victim_taken_edge[x.depends] + 1;
+      end
+      if (e >= due)
+        fail($sformatf("response id=%0d (accepted at %0d) not presented, owed since edge %0d", x.data[6:0], x.accepted,
+                       due));
     end
   endtask
 
@@ -737,17 +775,19 @@ module llc_tag_tb;
           fail($sformatf("victim record sampled %0d cycles after acceptance, spec loads it at E%0d", e - v.accepted,
                          v.made - v.accepted));
         victim_taken_edge[v.seq] = e;
+        if (v.step >= 0) step_victim_edge[v.step] = e;
         last_victim_taken = e;
         last_victim_seq = v.seq;
         n_victims++;
       end
     end else if (victim_expected.size() > 0 && !relaxed && victim_ready) begin
+      // the head record waits only for its load and the record ahead of it
       expected_victim_t v = victim_expected[0];
-      bit after_own = v.second && last_victim_seq == v.seq - 1 && last_victim_taken == v.made;
-      if (e == v.made + 1 && (last_victim_taken <= v.made - 1 || after_own)) begin
-        fail($sformatf("victim record of operation accepted at %0d not presented at E%0d", v.accepted,
-                       v.made + 1 - v.accepted));
-      end
+      longint due = v.made + 1;
+      if (last_victim_taken + 1 > due) due = last_victim_taken + 1;
+      if (e >= due)
+        fail($sformatf("victim record of operation accepted at %0d not presented, owed since E%0d", v.accepted,
+                       due - v.accepted));
     end
   endtask
 
@@ -812,6 +852,7 @@ module llc_tag_tb;
       end else begin
         longint after = e - reset_h0;
         first_offer_edge = e;
+        slot_parity = e[0] ^ (selftest == "parity");
         sweep_waiting = 0;
         in_reset_window = 0;
         $display("[%0d] first ready %0d cycles after the edge that ended reset (req_valid=%0d)", e, after - 1,
@@ -825,33 +866,33 @@ module llc_tag_tb;
 
     // ready rules
     if (outputs_trusted && !blocked && !low) begin
-      bit quiet_slot = last_accept == e - 1 || e - last_config <= 4;
-      bit req_room_sure = held_responses < queue_places && held_victims_most < queue_places;
-      bit req_room_maybe = held_responses < queue_places && held_victims_fewest < queue_places;
-      bit fill_room_sure = held_victims_most + 2 <= queue_places;
-      bit fill_room_maybe = held_victims_fewest + 2 <= queue_places;
+      bit config_gap = e - last_config <= 4;
+      bit read_slot = e[0] == slot_parity;
+      bit req_room = held_responses < queue_places && held_victims < queue_places;
+      bit fill_room = held_victims + 2 <= queue_places;
       bit chosen_known = 1'b1;
       bit chosen_fill = prev_fill_valid;
-      string places = $sformatf("%0d responses and %0d to %0d victim places held", held_responses,
-                                held_victims_fewest, held_victims_most);
+      string places = $sformatf("%0d response and %0d victim places held", held_responses, held_victims);
 
-      // choose the port from the valids at the previous edge, in turns when both waited
+      // choose the port from the valids at the previous edge, by the turn bit when both waited
       if (prev_req_valid && prev_fill_valid) begin
         chosen_known = turn_known;
         chosen_fill = turn_fill;
         n_both_waiting++;
+        if (turn_known && turn_from_one && (req_ready || fill_ready)) n_turn_from_one++;
       end
 
       if (req_ready && fill_ready) fail("req_ready and fill_ready high in one cycle");
-      if ((req_ready || fill_ready) && last_accept == e - 1) fail("ready offered in the cycle after an accepting edge");
-      if ((req_ready || fill_ready) && e - last_config <= 4)
+      if ((req_ready || fill_ready) && !read_slot)
+        fail($sformatf("ready offered in the cycle before a write slot (last accepted at %0d)", last_accept));
+      if ((req_ready || fill_ready) && config_gap)
         fail($sformatf("ready sampled %0d cycles after a CONFIG was accepted", e - last_config));
-      if ((req_fire || fill_fire) && e - last_config <= 4)
-        fail($sformatf("transfer accepted %0d cycles after a CONFIG", e - last_config));
+      if ((req_fire || fill_fire) && config_gap) fail($sformatf("transfer accepted %0d cycles after a CONFIG", e - last_config));
 
       // hold both readies low when the chosen port lacks room
-      if (req_ready && !req_room_maybe) fail($sformatf("req_ready offered with %s, queues hold 4", places));
-      if (fill_ready && !fill_room_maybe) fail($sformatf("fill_ready offered with %s, a fill needs 2 of 4", places));
+      if (req_ready && !req_room) fail($sformatf("req_ready offered with %s, queues hold %0d", places, queue_places));
+      if (fill_ready && !fill_room)
+        fail($sformatf("fill_ready offered with %s, a fill needs 2 of %0d", places, queue_places));
       if (chosen_known && chosen_fill && req_ready)
         fail($sformatf("req_ready offered although the fill port was chosen (valids req %0d fill %0d)", prev_req_valid,
                        prev_fill_valid));
@@ -859,18 +900,15 @@ module llc_tag_tb;
         fail($sformatf("fill_ready offered although the request port was chosen (valids req %0d fill %0d)",
                        prev_req_valid, prev_fill_valid));
 
-      // offer the chosen port its ready in one cycle of every slot pair while it has room
-      if (quiet_slot) begin
-        missed_offers = 0;
-      end else begin
-        bit owed = chosen_known ? (chosen_fill ? fill_room_sure : req_room_sure) : req_room_sure && fill_room_sure;
-        string port = "the chosen fill port";
-        if (!chosen_known) port = "both waiting ports";
-        else if (!chosen_fill) port = "the chosen request port";
-        if (owed && !req_ready && !fill_ready) missed_offers++;
-        else missed_offers = 0;
-        if (missed_offers == 2) fail($sformatf("no ready offered in two cycles to %s with %s", port, places));
-        if (chosen_known && !(chosen_fill ? fill_room_maybe : req_room_maybe)) n_no_room++;
+      // offer the chosen port its ready before every read slot while it has room
+      if (read_slot && !config_gap) begin
+        bit owed = chosen_known ? (chosen_fill ? fill_room : req_room) : req_room && fill_room;
+        string port = "both waiting ports, turn unknown";
+        if (chosen_known) port = chosen_fill ? "the chosen fill port" : "the chosen request port";
+        if (owed && !req_ready && !fill_ready)
+          fail($sformatf("no ready offered before a read slot to %s with %s", port, places));
+        if (chosen_known && !(chosen_fill ? fill_room : req_room)) n_no_room++;
+        if (req_ready || fill_ready) n_offers++;
       end
 
       // a waiting port is served while both receivers keep up
@@ -894,8 +932,9 @@ module llc_tag_tb;
         end
         if (req_fire) accept_request(e);
         if (fill_fire) accept_fill(e);
-        turn_known = prev_req_valid && prev_fill_valid;
+        turn_known = 1;
         turn_fill = req_fire ^ (selftest == "turn");
+        turn_from_one = !(prev_req_valid && prev_fill_valid);
         if (measuring && measure_first != NEVER && e - last_accept > 2) begin
           bubbles++;
           if (req_waiting_since <= last_accept + 1) bubbles_waiting++;
@@ -917,7 +956,6 @@ module llc_tag_tb;
       clear_stimulus();
       model.reset();
       turn_known = 0;
-      missed_offers = 0;
     end
     if (in_reset_window && e == reset_r0 + 1) begin
       rsp_expected.delete();
@@ -934,11 +972,9 @@ module llc_tag_tb;
 
     // count the places held for the readies loaded at this edge
     held_responses = rsp_expected.size();
-    held_victims_fewest = victim_expected.size();
-    held_victims_most = victim_expected.size();
+    held_victims = victim_expected.size();
     foreach (place_returns[k]) begin
-      if (place_returns[k] > e) held_victims_fewest++;
-      if (place_returns[k] >= e) held_victims_most++;
+      if (place_returns[k] > e || (selftest == "late_return" && place_returns[k] == e)) held_victims++;
     end
     while (place_returns.size() > 0 && place_returns[0] <= e) void'(place_returns.pop_front());
 
@@ -949,7 +985,7 @@ module llc_tag_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Test sequencing helpers
+  // Test sequencing tasks
 
   task automatic wait_edges(int n);
     repeat (n) @(posedge clk);
@@ -1037,6 +1073,22 @@ module llc_tag_tb;
     foreach (lines[k]) fill_state_override.delete(lines[k]);
     auto_fill = saved;
   endtask
+
+  // Line that the next installing fill of a full set evicts, with no tag errors in the set
+  function automatic bit [37:0] next_victim(int set);
+    int chosen = 0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (model.state[set][w] == ST_INVALID) fail($sformatf("bench: set %0d is not full", set));
+      if (model.age[set][w] > model.age[set][chosen]) chosen = w;
+    end
+    return {model.tag[set][chosen], 11'(set)};
+  endfunction
+
+  // Whether a response was held until the victim record of an earlier step was taken
+  function automatic bit held_behind(int step, int victim_step);
+    if (!step_response_edge.exists(step) || !step_victim_edge.exists(victim_step)) return 0;
+    return step_response_edge[step] > step_victim_edge[victim_step] && step_response_edge[step] > step_edge[step] + 6;
+  endfunction
 
   function automatic bit [37:0] line_of(int set, int number);
     return {27'(32'h0150_0000 + number * 32'h0001_0203 + set), 11'(set)};
@@ -1196,12 +1248,19 @@ module llc_tag_tb;
     bit [37:0] lines [$];
     int set = 777;
     int s;
+    int last;
+    int evicting [$];
+    int alias_steps [$];
     default_pools(2, 16);
     hot_sets = '{set, 778};
 
-    // misses with fills held back
+    // misses with fills held back, one line more than the set holds, in every valid state
     auto_fill = 0;
-    for (int k = 0; k < 14; k++) void'(push_request(OP_READ_UNIQUE, {line_of(set, k), 6'(k)}, 16'(k * 77)));
+    for (int k = 0; k <= WAYS + 6; k++) begin
+      bit [2:0] states [4] = '{ST_SHARED_CLEAN, ST_EXCLUSIVE_CLEAN, ST_SHARED_DIRTY, ST_EXCLUSIVE_DIRTY};
+      fill_state_override[line_of(set, k)] = states[k % 4];
+    end
+    for (int k = 0; k <= WAYS; k++) void'(push_request(OP_READ_UNIQUE, {line_of(set, k), 6'(k)}, 16'(k * 77)));
     drain();
 
     // fills and requests of one set, each two cycles after the last
@@ -1218,16 +1277,71 @@ module llc_tag_tb;
     expect_step(s, step_result[s].hit, "read two cycles after the fill of its line");
 
     // fill the set to the last way, then evict with fills two cycles apart
-    for (int k = 3; k < 14; k++) void'(push_fill(take_held_fill(line_of(set, k)), 2));
+    for (int k = 3; k <= WAYS; k++) last = push_fill(take_held_fill(line_of(set, k)), 2);
     drain();
-    for (int k = 14; k < 20; k++) void'(push_request(OP_READ, {line_of(set, k), 6'd0}, 16'(k)));
+    expect_step(last, step_result[last].installed && step_result[last].way == WAYS - 1 && step_result[last].victims == 0,
+                "last fill takes the last way");
+    for (int k = WAYS + 1; k <= WAYS + 6; k++) void'(push_request(OP_READ, {line_of(set, k), 6'd0}, 16'(k)));
     drain();
-    for (int k = 14; k < 20; k++) void'(push_fill(take_held_fill(line_of(set, k)), 2));
-    void'(push_request(OP_WRITEBACK, {line_of(set, 15), 6'd0}, 16'h0011, 2));
-    void'(push_request(OP_READ, {line_of(set, 16), 6'd0}, 16'h0011, 4));
-    void'(push_request(OP_INVALIDATE, {line_of(set, 15), 6'd0}, 16'h0011, 2));
+    for (int k = WAYS + 1; k <= WAYS + 6; k++) evicting.push_back(push_fill(take_held_fill(line_of(set, k)), 2));
+    void'(push_request(OP_WRITEBACK, {line_of(set, WAYS + 2), 6'd0}, 16'h0011, 2));
+    void'(push_request(OP_READ, {line_of(set, WAYS + 3), 6'd0}, 16'h0011, 4));
+    void'(push_request(OP_INVALIDATE, {line_of(set, WAYS + 2), 6'd0}, 16'h0011, 2));
     drain();
+    foreach (evicting[k]) begin
+      expect_step(evicting[k], step_result[evicting[k]].installed && step_result[evicting[k]].victims == 1,
+                  "fill into the full set evicts");
+    end
+    for (int k = 0; k <= WAYS + 6; k++) fill_state_override.delete(line_of(set, k));
     auto_fill = 1;
+
+    // age a full set into five patterns and evict once from each: every way at age 0, age 2 in way 0 alone,
+    // the oldest age 1 in every way but one, age 2 in way 1 alone, and age 1 in way 0 alone
+    begin
+      int aged = 900;
+      int hits [5][$];
+      int victim_way [5] = '{0, 0, 1, 1, 0};
+      lines.delete();
+      for (int k = 0; k < WAYS; k++) lines.push_back(line_of(aged, k));
+      install(lines, ST_SHARED_CLEAN);
+      for (int w = 0; w < WAYS; w++) begin
+        hits[0].push_back(w);
+        if (w != 0) hits[1].push_back(w);
+        if (w != 1) hits[3].push_back(w);
+        if (w != 0) hits[4].push_back(w);
+      end
+      hits[2].push_back(0);
+      for (int event_number = 0; event_number < 5; event_number++) begin
+        bit [37:0] incoming = line_of(aged, WAYS + event_number);
+        int evicting;
+        auto_fill = 0;
+        void'(hold_miss(incoming, ST_SHARED_CLEAN, 16'h0900));
+        drain();
+        foreach (hits[event_number][k]) begin
+          int w = hits[event_number][k];
+          void'(push_request(OP_READ, {model.tag[aged][w], 11'(aged), 6'd0}, 16'h0901));
+        end
+        evicting = push_fill(take_held_fill(incoming));
+        drain();
+        expect_step(evicting, step_result[evicting].victims == 1 &&
+                    int'(step_result[evicting].victim0[44:41]) == victim_way[event_number],
+                    $sformatf("ageing pattern %0d evicts way %0d", event_number, victim_way[event_number]));
+      end
+      auto_fill = 1;
+    end
+
+    // each way's line looked up in the eleven sets that differ from its own in one set bit
+    for (int way = 0; way < WAYS; way++) begin
+      for (int bit_number = 0; bit_number < 11; bit_number++) begin
+        bit [10:0] other = 11'(set) ^ (11'd1 << bit_number);
+        alias_steps.push_back(push_request(OP_WRITEBACK, {model.tag[set][way], other, 6'd0}, 16'h0abc));
+      end
+    end
+    drain();
+    foreach (alias_steps[k]) begin
+      expect_step(alias_steps[k], !step_result[alias_steps[k]].hit && step_result[alias_steps[k]].from_macro,
+                  "line of the same tag in a set one bit away misses");
+    end
 
     // random traffic on two sets at full rate, then with backpressure
     present_percent = 70;
@@ -1254,6 +1368,27 @@ module llc_tag_tb;
                      cycles));
   endfunction
 
+  // Plant a single-bit error in one way with a hit, read it from the macro, then read the corrected way again
+  function automatic void push_plant(int set, int way, int position, ref bit toggle_unique [WAYS], ref plant_t plants [$]);
+    int step [3];
+    bit [6:0] high_mask = position >= 32 ? 7'd1 << (position - 32) : 7'd0;
+    void'(push_config(7, 32'h1000 | 32'(way << 8) | 32'(high_mask)));
+    for (int k = 0; k < 3; k++) begin
+      step[k] = push_request(toggle_unique[way] ? OP_READ_UNIQUE : OP_READ, {line_of(set, way), 6'd0}, 16'h0600,
+                             k == 0 ? 2 : 6);
+      toggle_unique[way] = !toggle_unique[way];
+    end
+    plants.push_back('{step[0], step[1], step[2], way, position});
+  endfunction
+
+  // Send a fill that no miss asked for, under an ID that no transaction holds
+  function automatic int push_lone_fill(bit [37:0] line, bit [2:0] state);
+    int id = allocate_id();
+    id_busy[id] = 1;
+    id_flit[id] = {36'd0, line, 6'd0};
+    return push_fill(make_fill(line, state, id, 1'b0, 2'd2), 2);
+  endfunction
+
   task automatic test_errors();
     bit [37:0] lines [$];
     bit [63:0] data;
@@ -1262,8 +1397,13 @@ module llc_tag_tb;
     int set_c = 1001;
     int set_d = 1234;
     int set_e = 1500;
+    int set_f = 1777;
     int s0, s1, s2, s3, s4, s5, s6, s7;
+    bit toggle_unique [WAYS];
+    plant_t plants [$];
+    plant_t doubles [$];
     default_pools(2, 16);
+    foreach (toggle_unique[w]) toggle_unique[w] = 1'b1;
 
     // single-bit error read from the macro after a gap, corrected entry forwarded to the next two operations
     install('{line_of(set_a, 0), line_of(set_a, 1)}, ST_SHARED_CLEAN);
@@ -1350,11 +1490,41 @@ module llc_tag_tb;
                 "set forwarded from four cycles before");
     expect_step(s2, !step_result[s2].from_macro && !step_result[s2].response[32], "chain of four-cycle steps");
     expect_step(s3, step_result[s3].from_macro && step_result[s3].response[32], "error still in the macro");
+
+    // a reserved opcode of the set between the injecting operation and the next one forwards nothing
+    arm_injection(0, 32'h0000_0800);
+    s0 = push_request(OP_READ_UNIQUE, {line_of(set_a, 0), 6'd0}, 16'h0100);
+    void'(push_request(OP_WRITEBACK, {line_of(77, 3), 6'd0}, 16'h0077, 2));
+    s1 = push_request(4'd9, {line_of(set_a, 0), 6'd0}, 16'h0100, 2);
+    s2 = push_request(OP_READ, {line_of(set_a, 0), 6'd0}, 16'h0100, 2);
+    drain();
+    expect_distance(s0, s2, 6, "read six cycles after the injection");
+    expect_distance(s1, s2, 2, "reserved opcode two cycles before the read");
+    expect_step(s0, step_result[s0].hit && step_result[s0].way == 0, "read-unique takes the injection");
+    expect_step(s2, step_result[s2].from_macro && step_result[s2].response[32] && step_result[s2].hit,
+                "error read from the macro past the reserved opcode");
+
+    // a reserved opcode or CONFIG of the set two cycles after an INVALIDATE writes no tags
+    s0 = push_request(OP_INVALIDATE, {line_of(set_a, 1), 6'd0}, 16'h0101);
+    void'(push_request(4'd12, {line_of(set_a, 1), 6'd0}, 16'h0101, 2));
+    void'(push_request(OP_WRITEBACK, {line_of(77, 3), 6'd0}, 16'h0077, 2));
+    void'(push_request(OP_WRITEBACK, {line_of(78, 3), 6'd0}, 16'h0078, 2));
+    s1 = push_request(OP_WRITEBACK, {line_of(set_a, 1), 6'd0}, 16'h0101, 2);
+    s2 = push_request(OP_INVALIDATE, {line_of(set_a, 5), 6'd0}, 16'h0105, 8);
+    void'(push_config(9, 32'(set_a) << 6, 1'b0));
+    s3 = push_request(OP_WRITEBACK, {line_of(set_a, 5), 6'd0}, 16'h0105, 6);
+    drain();
+    expect_distance(s0, s1, 8, "write-back eight cycles after the INVALIDATE");
+    expect_distance(s2, s3, 8, "write-back eight cycles after the INVALIDATE, CONFIG between");
+    expect_step(s0, step_result[s0].hit, "INVALIDATE hits");
+    expect_step(s1, step_result[s1].from_macro && !step_result[s1].hit, "line stays invalid past the reserved opcode");
+    expect_step(s2, step_result[s2].hit, "INVALIDATE hits");
+    expect_step(s3, step_result[s3].from_macro && !step_result[s3].hit, "line stays invalid past the CONFIG");
     progress("errors and forwarding chains");
 
     // double-bit error read from the macro, poisoned way forwarded to a fill and a read
     lines.delete();
-    for (int k = 0; k < 12; k++) lines.push_back(line_of(set_b, k));
+    for (int k = 0; k < WAYS; k++) lines.push_back(line_of(set_b, k));
     install(lines, ST_EXCLUSIVE_DIRTY);
     auto_fill = 0;
     void'(hold_miss(line_of(set_b, 20), ST_EXCLUSIVE_CLEAN, 16'h0220));
@@ -1440,7 +1610,7 @@ module llc_tag_tb;
 
     // single-bit error found by a fill that evicts, with the victim channel stalled
     lines.delete();
-    for (int k = 0; k < 12; k++) lines.push_back(line_of(set_d, k));
+    for (int k = 0; k < WAYS; k++) lines.push_back(line_of(set_d, k));
     install(lines, ST_SHARED_DIRTY);
     auto_fill = 0;
     void'(hold_miss(line_of(set_d, 30), ST_SHARED_CLEAN, 16'h0430));
@@ -1477,9 +1647,64 @@ module llc_tag_tb;
                 "single-bit error on the hit way");
     progress("error cases");
 
+    // a single-bit error at every codeword bit of every way, each read and corrected once
+    lines.delete();
+    for (int k = 0; k < WAYS; k++) lines.push_back(line_of(set_f, k));
+    install(lines, ST_SHARED_CLEAN);
+    for (int position = 0; position < 39; position++) begin
+      void'(push_config(6, position < 32 ? 32'd1 << position : 32'd0));
+      for (int way = 0; way < WAYS; way++) push_plant(set_f, way, position, toggle_unique, plants);
+      drain();
+    end
+    void'(push_config(7, 32'd0));
+    void'(push_config(6, 32'd0));
+    drain();
+    foreach (plants[k]) begin
+      int way = plants[k].way;
+      string what = $sformatf("error at codeword bit %0d of way %0d", plants[k].position, way);
+      expect_step(plants[k].write, step_result[plants[k].write].hit && step_result[plants[k].write].way == way,
+                  {what, " planted by a hit"});
+      expect_step(plants[k].read, step_result[plants[k].read].from_macro && step_result[plants[k].read].corrected == 1,
+                  {what, " corrected"});
+      expect_step(plants[k].reread, step_result[plants[k].reread].from_macro && !step_result[plants[k].reread].response[32],
+                  {what, " gone after its correction"});
+    end
+    progress("single-bit errors at every bit of every way");
+
+    // Pair every data bit with every check bit in way 9 only, to bound the run. Each double error poisons the
+    // way, and a fill with no miss behind it installs the line again in the only free way.
+    for (int position = 0; position < 32; position++) begin
+      void'(push_config(6, 32'd1 << position));
+      for (int check_bit = 0; check_bit < 7; check_bit++) begin
+        bit [37:0] line = line_of(set_f, 9);
+        void'(push_config(7, 32'h1000 | 32'(9 << 8) | (32'd1 << check_bit)));
+        s0 = push_request(toggle_unique[9] ? OP_READ_UNIQUE : OP_READ, {line, 6'd0}, 16'h0609);
+        toggle_unique[9] = !toggle_unique[9];
+        s1 = push_request(OP_WRITEBACK, {line, 6'd0}, 16'h0609, 6);
+        s2 = push_lone_fill(line, toggle_unique[9] ? ST_SHARED_CLEAN : ST_EXCLUSIVE_CLEAN);
+        doubles.push_back('{s0, s1, s2, 9, position * 8 + check_bit});
+      end
+      drain();
+    end
+    void'(push_config(7, 32'd0));
+    void'(push_config(6, 32'd0));
+    drain();
+    foreach (doubles[k]) begin
+      string what = $sformatf("double error at data bit %0d and check bit %0d of way 9", doubles[k].position / 8,
+                              doubles[k].position % 8);
+      expect_step(doubles[k].write, step_result[doubles[k].write].hit && step_result[doubles[k].write].way == 9,
+                  {what, " planted by a hit"});
+      expect_step(doubles[k].read, step_result[doubles[k].read].from_macro && step_result[doubles[k].read].poisoned == 14'h200,
+                  {what, " poisons the way"});
+      expect_step(doubles[k].reread, step_result[doubles[k].reread].installed && step_result[doubles[k].reread].way == 9,
+                  {what, ", line installed again"});
+    end
+    progress("double errors in way 9");
+
     // random traffic over the same sets with one- and two-bit injections
     hot_sets = '{set_a, set_b, set_c, set_d, set_e};
     mix_config = 6;
+    mix_reserved = 3;
     config_registers = '{6, 7, 7, 9};
     rsp_ready_percent = 80;
     victim_ready_percent = 80;
@@ -1495,6 +1720,7 @@ module llc_tag_tb;
 
   task automatic test_victim_hold();
     bit [37:0] lines [$];
+    bit [37:0] victim;
     int set = 1500;
     int other = 1600;
     int s0, s1, s2, s3, s4;
@@ -1502,52 +1728,104 @@ module llc_tag_tb;
 
     // full set with a dirty line in way 0, the first victim
     void'(push_config(1, 32'd200));
-    lines.push_back(line_of(set, 0));
-    install(lines, ST_EXCLUSIVE_DIRTY);
-    lines.delete();
-    for (int k = 1; k < 12; k++) lines.push_back(line_of(set, k));
+    install('{line_of(set, 0)}, ST_EXCLUSIVE_DIRTY);
+    for (int k = 1; k < WAYS; k++) lines.push_back(line_of(set, k));
     install(lines, ST_SHARED_CLEAN);
     install('{line_of(other, 0)}, ST_EXCLUSIVE_DIRTY);
 
-    // eviction of the dirty line under victim_ready low, then READ and INVALIDATE of it
+    // eviction of the dirty line under victim_ready low, then INVALIDATE and READ of it
     auto_fill = 0;
-    void'(hold_miss(line_of(set, 12), ST_SHARED_CLEAN, 16'h0512));
-    void'(hold_miss(line_of(set, 13), ST_SHARED_CLEAN, 16'h0513));
+    void'(hold_miss(line_of(set, WAYS), ST_SHARED_CLEAN, 16'h0512));
+    void'(hold_miss(line_of(set, WAYS + 1), ST_SHARED_CLEAN, 16'h0513));
     drain();
     victim_ready_low = 1;
-    s0 = push_fill(take_held_fill(line_of(set, 12)));
-    s1 = push_request(OP_READ, {line_of(set, 0), 6'd0}, 16'h0500);
-    s2 = push_request(OP_INVALIDATE, {line_of(set, 0), 6'd0}, 16'h0500);
+    s0 = push_fill(take_held_fill(line_of(set, WAYS)));
+    s1 = push_request(OP_INVALIDATE, {line_of(set, 0), 6'd0}, 16'h0500);
+    s2 = push_request(OP_READ, {line_of(set, 0), 6'd0}, 16'h0500);
     s3 = push_request(OP_INVALIDATE, {line_of(other, 0), 6'd0}, 16'h0600);
     s4 = push_request(OP_READ, {line_of(other, 7), 6'd0}, 16'h0607);
     wait_edges(50);
     victim_ready_low = 0;
     auto_fill = 1;
     drain();
-    expect_step(s0, step_result[s0].victims == 1 && step_result[s0].victim0[40] == 1'b1, "dirty eviction of way 0");
-    expect_step(s1, !step_result[s1].hit, "READ of the evicted line misses");
+    expect_step(s0, step_result[s0].victims == 1 && step_result[s0].victim0[37:0] == line_of(set, 0) &&
+                step_result[s0].victim0[40] == 1'b1, "dirty eviction of way 0");
+    expect_step(s1, !step_result[s1].hit && held_behind(s1, s0), "INVALIDATE of the evicted line held behind its record");
+    expect_step(s2, !step_result[s2].hit && held_behind(s2, s0), "READ of the evicted line held behind its record");
     expect_step(s3, step_result[s3].victims == 1, "INVALIDATE of a dirty line sends its own victim");
 
-    // the other order, with the READ two cycles after the evicting fill
-    void'(push_fill(take_held_fill(line_of(set, 13))));
-    drain();
-    auto_fill = 0;
-    void'(hold_miss(line_of(set, 14), ST_EXCLUSIVE_CLEAN, 16'h0514));
-    void'(push_request(OP_WRITEBACK, {line_of(set, 1), 6'd0}, 16'h0501));
+    // the next victim made dirty, evicted, then INVALIDATE two cycles and READ_UNIQUE four cycles after the fill
+    victim = next_victim(set);
+    void'(push_request(OP_WRITEBACK, {victim, 6'd0}, 16'h0501));
     drain();
     victim_ready_low = 1;
-    s0 = push_fill(take_held_fill(line_of(set, 14)));
-    s1 = push_request(OP_INVALIDATE, {line_of(set, 1), 6'd0}, 16'h0501);
-    s2 = push_request(OP_READ_UNIQUE, {line_of(set, 1), 6'd0}, 16'h0501);
+    s0 = push_fill(take_held_fill(line_of(set, WAYS + 1)));
+    s1 = push_request(OP_INVALIDATE, {victim, 6'd0}, 16'h0501);
+    s2 = push_request(OP_READ_UNIQUE, {victim, 6'd0}, 16'h0501);
     wait_edges(30);
     victim_ready_low = 0;
-    auto_fill = 1;
+    drain();
+    expect_step(s0, step_result[s0].victims == 1 && step_result[s0].victim0[37:0] == victim &&
+                step_result[s0].victim0[40:38] == ST_SHARED_DIRTY, "dirty eviction of the written-back line");
+    expect_step(s1, !step_result[s1].hit && held_behind(s1, s0), "INVALIDATE held behind the record");
+    expect_step(s2, !step_result[s2].hit && held_behind(s2, s0), "READ_UNIQUE held behind the record");
+    release_held();
+    drain();
+
+    // a response held behind the second queued record, with zero to three responses ahead of it
+    for (int ahead = 0; ahead < 4; ahead++) begin
+      int deep = 1400 + ahead;
+      int evict_first, evict_second, held, passing;
+      lines.delete();
+      for (int k = 0; k < WAYS; k++) lines.push_back(line_of(deep, k));
+      install(lines, ST_SHARED_CLEAN);
+      void'(push_request(OP_WRITEBACK, {line_of(deep, 0), 6'd0}, 16'h0540));
+      void'(push_request(OP_WRITEBACK, {line_of(deep, 1), 6'd0}, 16'h0540));
+      auto_fill = 0;
+      void'(hold_miss(line_of(deep, WAYS), ST_SHARED_CLEAN, 16'h0541));
+      void'(hold_miss(line_of(deep, WAYS + 1), ST_SHARED_CLEAN, 16'h0542));
+      void'(hold_miss(line_of(deep + 20, 0), ST_SHARED_CLEAN, 16'h0547));
+      drain();
+      auto_fill = 1;
+
+      // first record queued, then the second, then responses ahead of the held READ
+      victim_ready_low = 1;
+      rsp_ready_low = 1;
+      evict_first = push_fill(take_held_fill(line_of(deep, WAYS)));
+      evict_second = push_fill(take_held_fill(line_of(deep, WAYS + 1)));
+      for (int k = 0; k < ahead; k++) void'(push_request(OP_WRITEBACK, {line_of(deep + 10, k), 6'd0}, 16'h0545));
+      held = push_request(OP_READ, {line_of(deep, 1), 6'd0}, 16'h0546);
+      passing = push_fill(take_held_fill(line_of(deep + 20, 0)));
+      while (!step_edge.exists(passing)) @(posedge clk);
+      wait_edges(10);
+
+      // take the first record alone, then let the responses ahead leave
+      victim_ready_low = 0;
+      wait_edges(1);
+      victim_ready_low = 1;
+      wait_edges(10);
+      rsp_ready_low = 0;
+      wait_edges(20);
+      victim_ready_low = 0;
+      drain();
+      if (step_response_edge.exists(held) && step_victim_edge.exists(evict_second))
+        $display("  READ behind %0d responses accepted at %0d, answered at %0d, its record taken at %0d", ahead,
+                 step_edge[held], step_response_edge[held], step_victim_edge[evict_second]);
+      expect_step(evict_first, step_result[evict_first].victims == 1 &&
+                  step_result[evict_first].victim0[37:0] == line_of(deep, 0) &&
+                  step_result[evict_first].victim0[40], "first dirty eviction");
+      expect_step(evict_second, step_result[evict_second].victims == 1 &&
+                  step_result[evict_second].victim0[37:0] == line_of(deep, 1) && step_result[evict_second].victim0[40],
+                  "second dirty eviction");
+      expect_step(held, !step_result[held].hit && held_behind(held, evict_second),
+                  $sformatf("READ held behind the second record with %0d responses ahead", ahead));
+    end
     release_held();
     drain();
 
     // dirty evictions under random victim backpressure
     lines.delete();
-    for (int k = 0; k < 12; k++) lines.push_back(line_of(other, 20 + k));
+    for (int k = 0; k < WAYS; k++) lines.push_back(line_of(other, 20 + k));
     install(lines, ST_SHARED_DIRTY);
     hot_sets = '{other, set};
     present_percent = 40;
@@ -1751,6 +2029,31 @@ module llc_tag_tb;
     drain();
     expect_step(s[19], step_result[s[19]].skipped, "access two cycles after skipped");
 
+    // two lines of one sampler row whose partial tags differ in one bit, for each bit
+    begin
+      bit [43:0] first [15];
+      bit [43:0] second [15];
+      int second_access [15];
+      int reuse [15];
+      for (int b = 0; b < 15; b++) begin
+        bit [26:0] line_tag = 27'(32'h0123_4567 + 32'(b) * 32'h0000_1111);
+        first[b] = make_address({6'(40 + b), 5'd0}, line_tag, 6'd4);
+        second[b] = make_address({6'(40 + b), 5'd0}, line_tag ^ (27'd1 << b), 6'd4);
+        if ((partial_tag(first[b]) ^ partial_tag(second[b])) != 15'd1 << b) fail("bench: partial tags differ in more than one bit");
+      end
+      for (int b = 0; b < 15; b++) void'(push_request(OP_READ, first[b], 16'h4321));
+      for (int b = 0; b < 15; b++) second_access[b] = push_request(OP_READ, second[b], 16'h4321);
+      drain();
+      for (int b = 0; b < 15; b++) reuse[b] = push_request(OP_READ, first[b], 16'h4321);
+      for (int b = 0; b < 15; b++) void'(push_request(OP_WRITEBACK, first[b], 16'h4321));
+      drain();
+      for (int b = 0; b < 15; b++) begin
+        expect_step(second_access[b], step_result[second_access[b]].sampled && !step_result[second_access[b]].skipped &&
+                    !step_result[second_access[b]].trained, "partial tag one bit away is a sampler miss");
+        expect_step(reuse[b], step_result[reuse[b]].trained, "first line still hits its own entry");
+      end
+    end
+
     // saturate down with repeated hits, then up with evictions in one row
     for (int k = 0; k < 36; k++) void'(push_request(OP_READ, a, 16'h4321, 6));
     void'(push_request(OP_WRITEBACK, b, 16'h4321, 2));
@@ -1794,6 +2097,156 @@ module llc_tag_tb;
     drain();
   endtask
 
+  // Legal forms of the protocol models' counterexamples
+  task automatic test_model_cases();
+    int set_a = 610;
+    int set_b = 611;
+    int sampled = {6'd9, 5'd0};
+    int plain = 1333;
+    int s0, s1, s2, s3, s4;
+    bit [37:0] lines [$];
+    default_pools(2, 8);
+
+    // READ_UNIQUE misses, the INVALIDATE of its line is held until the fill is accepted, then hits
+    auto_fill = 0;
+    for (int k = 0; k < 6; k++) begin
+      bit [37:0] line = line_of(set_a, k);
+      bit dirty = k % 2 == 1;
+      int gap = 2 + 2 * (k / 2);
+      fill_state_override[line] = dirty ? ST_EXCLUSIVE_DIRTY : ST_EXCLUSIVE_CLEAN;
+      s0 = push_request(OP_READ_UNIQUE, {line, 6'd0}, 16'h0a00);
+      drain();
+      s1 = push_fill(take_held_fill(line));
+      s2 = push_request(OP_INVALIDATE, {line, 6'd0}, 16'h0a01, gap);
+      s3 = push_request(OP_WRITEBACK, {line, 6'd0}, 16'h0a02, 2);
+      drain();
+      note_step(s2, $sformatf("INVALIDATE %0d cycles after the fill", gap));
+      expect_step(s0, !step_result[s0].hit, "READ_UNIQUE misses");
+      expect_step(s1, step_result[s1].installed, "fill installs the line");
+      expect_distance(s1, s2, gap, "INVALIDATE accepted after the fill");
+      expect_step(s2, step_result[s2].hit && step_result[s2].way == step_result[s1].way &&
+                  step_result[s2].victims == int'(dirty) && step_result[s2].commands == int'(dirty),
+                  dirty ? "INVALIDATE removes the dirty line with a victim record" : "INVALIDATE removes the clean line");
+      if (dirty)
+        expect_step(s2, step_result[s2].victim0[46:45] == CAUSE_INVALIDATE && step_result[s2].command0[1:0] == CMD_READ_VICTIM,
+                    "cause 1 record and READ_VICTIM");
+      expect_step(s3, !step_result[s3].hit, "no copy of the line survives the INVALIDATE");
+    end
+    progress("READ_UNIQUE miss, then INVALIDATE");
+
+    // READ misses, the WRITEBACK of its line is held until the fill is accepted, then hits
+    for (int k = 0; k < 3; k++) begin
+      bit [37:0] line = line_of(set_b, k);
+      int gap = 2 + 2 * k;
+      fill_state_override[line] = ST_SHARED_CLEAN;
+      s0 = push_request(OP_READ, {line, 6'd0}, 16'h0b00);
+      drain();
+      s1 = push_fill(take_held_fill(line));
+      s2 = push_request(OP_WRITEBACK, {line, 6'd0}, 16'h0b01, gap);
+      s3 = push_request(OP_READ, {line, 6'd0}, 16'h0b02, 2);
+      drain();
+      expect_step(s0, !step_result[s0].hit, "READ misses");
+      expect_distance(s1, s2, gap, "WRITEBACK accepted after the fill");
+      expect_step(s2, step_result[s2].hit && step_result[s2].commands == 1 &&
+                  step_result[s2].command0[1:0] == CMD_WRITE_BACK && int'(step_result[s2].command0[5:2]) == step_result[s1].way,
+                  "WRITEBACK hits the filled way and sends WRITE_BACK");
+      expect_step(s3, step_result[s3].hit && step_result[s3].response[18:16] == ST_SHARED_DIRTY,
+                  "line held as SHARED_DIRTY");
+    end
+    progress("READ miss, then WRITEBACK");
+
+    // a fill evicts dirty L with victim_ready low; a read of L two or four cycles later waits for the record
+    for (int round = 0; round < 2; round++) begin
+      int set = 1100 + round;
+      bit [37:0] victim;
+      lines.delete();
+      for (int k = 0; k < WAYS; k++) lines.push_back(line_of(set, k));
+      install(lines, ST_SHARED_CLEAN);
+      victim = next_victim(set);
+      void'(push_request(OP_WRITEBACK, {victim, 6'd0}, 16'h0c00));
+      auto_fill = 0;
+      void'(hold_miss(line_of(set, WAYS), ST_SHARED_CLEAN, 16'h0c01));
+      drain();
+      auto_fill = 1;
+      victim_ready_low = 1;
+      s0 = push_fill(take_held_fill(line_of(set, WAYS)));
+      s1 = push_request(round == 0 ? OP_READ : OP_READ_UNIQUE, {victim, 6'd0}, 16'h0c02, 2 + 2 * round);
+      s2 = push_request(OP_WRITEBACK, {line_of(set_b, 20 + round), 6'd0}, 16'h0c03, 2);
+      wait_edges(40);
+      victim_ready_low = 0;
+      drain();
+      note_step(s1, "read of the evicted line");
+      expect_distance(s0, s1, 2 + 2 * round, "read accepted before the record is loaded");
+      expect_step(s0, step_result[s0].victims == 1 && step_result[s0].victim0[37:0] == victim &&
+                  step_result[s0].victim0[40] && step_result[s0].commands == 2, "fill evicts the dirty line");
+      expect_step(s1, !step_result[s1].hit && held_behind(s1, s0), "read answered only after the record was taken");
+      expect_step(s2, held_behind(s2, s0), "later response waits behind the held one");
+    end
+    progress("read of a line whose record is queued");
+
+    // training and a prediction of one weight row at the edge of the training write
+    begin
+      bit [15:0] pc = 16'h6a5c;
+      bit [43:0] a = {line_of(sampled, 0), 6'd8};
+      bit [43:0] p = {line_of(sampled, 0), 6'd13};
+      bit [43:0] b = {line_of(sampled, 1), 6'd13};
+      bit [43:0] q = {line_of(plain, 0), 6'd13};
+      index_set_t index_a = feature_index(pc, a);
+      index_set_t index_p = feature_index(pc, p);
+      index_set_t index_b = feature_index(pc, b);
+      index_set_t index_q = feature_index(pc, q);
+      int shared_p = 0;
+      int shared_q = 0;
+      int t0, t1, p4, p6, p8, q4, q6;
+      for (int k = 0; k < 6; k++) begin
+        if (index_p[k] == index_a[k]) shared_p++;
+        if (index_q[k] == index_a[k]) shared_q++;
+      end
+      if (index_p[3][9:3] != index_a[3][9:3] || index_p[3] == index_a[3] || index_b[3] != index_p[3] ||
+          index_q[3] != index_p[3] || shared_p == 0 || shared_q == 0)
+        fail("bench: addresses do not share the weight rows as intended");
+
+      // install both lines in the sampler, then train the neighbouring slot three times
+      fill_state_override[a[43:6]] = ST_SHARED_CLEAN;
+      fill_state_override[b[43:6]] = ST_SHARED_CLEAN;
+      void'(push_request(OP_READ, a, pc));
+      drain();
+      void'(push_request(OP_READ, b, pc, 6));
+      drain();
+      for (int k = 0; k < 3; k++) void'(push_request(OP_READ, b, pc, 6));
+      drain();
+      model.apply_training(edge_count);
+      $display("  table 3 slot of the prediction holds %0d, slot of the training %0d", model.weight_of(3, index_p[3]),
+               model.weight_of(3, index_a[3]));
+
+      // sampler hit trains the row; predictions at +4, +6 and +8
+      t0 = push_request(OP_READ, a, pc, 6);
+      void'(push_request(OP_WRITEBACK, {line_of(set_b, 30), 6'd0}, 16'h0d00, 2));
+      p4 = push_request(OP_WRITEBACK, p, pc, 2);
+      p6 = push_request(OP_WRITEBACK, p, pc, 2);
+      p8 = push_request(OP_WRITEBACK, p, pc, 2);
+      drain();
+      expect_distance(t0, p6, 6, "prediction at the training write");
+      expect_step(t0, step_result[t0].trained, "sampler hit trains");
+      expect_step(p6, step_result[p6].sum == step_result[p4].sum - shared_p,
+                  $sformatf("prediction at +6 sees the training in %0d tables and the old neighbouring slot", shared_p));
+      expect_step(p8, step_result[p8].sum == step_result[p6].sum, "prediction at +8 reads the written row");
+
+      // the same from a request of a set that is not sampled
+      t1 = push_request(OP_READ, a, pc, 6);
+      q4 = push_request(OP_WRITEBACK, q, pc, 4);
+      q6 = push_request(OP_READ, q, pc, 2);
+      drain();
+      expect_distance(t1, q6, 6, "prediction at the training write");
+      expect_step(t1, step_result[t1].trained, "sampler hit trains");
+      expect_step(q6, step_result[q6].sum == step_result[q4].sum - shared_q, "plain-set prediction at +6 sees the training");
+      model.apply_training(edge_count);
+      $display("  sums: %0d %0d %0d, then %0d %0d", step_result[p4].sum, step_result[p6].sum, step_result[p8].sum,
+               step_result[q4].sum, step_result[q6].sum);
+    end
+    progress("training at the prediction edge");
+  endtask
+
   task automatic test_random();
     default_pools(8, 28);
     wide_sets = 1;
@@ -1821,6 +2274,9 @@ module llc_tag_tb;
       void'(push_step(1'b0, make_flit(OP_READ, {line_of(5, 0), 6'd0}, 16'h1), 2, 9));
       void'(push_step(1'b0, make_flit(OP_READ, {line_of(5, 1), 6'd0}, 16'h1), 2, 9));
     end else if (selftest == "order") begin
+      void'(push_request(OP_READ, {line_of(5, 0), 6'd0}, 16'h1));
+      void'(push_request(OP_INVALIDATE, {line_of(5, 0), 6'd0}, 16'h1));
+    end else if (selftest == "order_fill") begin
       auto_fill = 0;
       void'(push_request(OP_READ, {line_of(5, 0), 6'd0}, 16'h1));
       drain();
@@ -1837,9 +2293,9 @@ module llc_tag_tb;
     if (finished) return;
     finished = 1;
     progress("end");
-    $display("summary: test=%s seed=%0d edges=%0d resets=%0d configs=%0d dead=%0d bypass=%0d both_waiting=%0d no_room=%0d failures=%0d",
-             test_name, seed, edge_count, resets_done, n_configs, n_dead, n_bypass, n_both_waiting, n_no_room,
-             failures);
+    $display("summary: test=%s seed=%0d edges=%0d resets=%0d configs=%0d dead=%0d bypass=%0d both_waiting=%0d turn_after_one=%0d offers=%0d no_room=%0d failures=%0d",
+             test_name, seed, edge_count, resets_done, n_configs, n_dead, n_bypass, n_both_waiting, n_turn_from_one,
+             n_offers, n_no_room, failures);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1874,7 +2330,7 @@ module llc_tag_tb;
     void'(push_request(OP_READ, {line_of(42, 0), 6'd0}, 16'h00aa));
     wait_sweep();
     drain();
-    if (selftest == "id" || selftest == "order") test_selftest();
+    if (selftest == "id" || selftest == "order" || selftest == "order_fill") test_selftest();
     else if (test_name == "workload") test_workload();
     else if (test_name == "reset_mid") test_reset_mid();
     else if (test_name == "reset_edge") test_reset_edge();
@@ -1886,6 +2342,7 @@ module llc_tag_tb;
     else if (test_name == "config") test_config();
     else if (test_name == "train") test_train();
     else if (test_name == "random") test_random();
+    else if (test_name == "model_cases") test_model_cases();
     else fail($sformatf("unknown test %s", test_name));
     drain();
     finish_run();
