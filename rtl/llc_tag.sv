@@ -90,8 +90,8 @@ module llc_tag
   logic s0_predict;
   logic s0_demand;
 
-  assign tag_enable     = req_accept | fill_accept | s0_valid | select_busy | write_pending
-                        | sample_skip | clear;
+  // Build every unit enable from registers only
+  assign tag_enable     = s0_valid | select_busy | write_pending | sample_skip | clear;
   assign pred_enable    = s0_predict | pred_busy | clear;
   assign sampler_enable = (s0_predict & s0_demand) | sampler_busy | clear;
   assign queue_enable   = select_late_busy | rsp_busy | victim_busy | clear;
@@ -131,7 +131,6 @@ module llc_tag
 
   req_ingress u_ingress (
     .clk         (clk),
-    .clk_tag     (clk_tag),
     .rst_q       (rst_q),
     .req_accept  (req_accept),
     .req_flit    (req_flit),
@@ -231,6 +230,7 @@ module llc_tag
   logic               s4_demand_hit;
   logic               s4_dead_write;
   logic               s4_install;
+  logic [WAYS-1:0]    s4_install_onehot;
   logic [WAY_W-1:0]   s4_install_way;
   logic               s4_victim_valid;
   victim_t            s4_victim;
@@ -239,41 +239,42 @@ module llc_tag
   tag_select #(
     .WAYS (WAYS)
   ) u_select (
-    .clk             (clk),
-    .clk_tag         (clk_tag),
-    .rst_q           (rst_q),
-    .clear           (clear),
-    .s0_valid        (s0_valid),
-    .s0_op           (s0_op),
-    .s0_read         (s0_read),
-    .config_block    (config_block),
-    .busy            (select_busy),
-    .late_busy       (select_late_busy),
-    .s1_capture      (s1_capture),
-    .way_entry       (way_entry),
-    .way_corrected   (way_corrected),
-    .way_poisoned    (way_poisoned),
-    .near_entry      (near_entry),
-    .far_entry       (far_entry),
-    .bank_e4_valid   (bank_e4_valid),
-    .bank_e4         (bank_e4),
-    .s4_valid        (s4_valid),
-    .s4_op           (s4_op),
-    .s4_entry        (s4_entry),
-    .s4_write        (s4_write),
-    .s4_hit_onehot   (s4_hit_onehot),
-    .s4_hit          (s4_hit),
-    .s4_corrected    (s4_corrected),
-    .s4_poisoned     (s4_poisoned),
-    .s4_hit_way      (s4_hit_way),
-    .s4_hit_state    (s4_hit_state),
-    .s4_demand_hit   (s4_demand_hit),
-    .s4_dead_write   (s4_dead_write),
-    .s4_install      (s4_install),
-    .s4_install_way  (s4_install_way),
-    .s4_victim_valid (s4_victim_valid),
-    .s4_victim       (s4_victim),
-    .s4_error_report (s4_error_report)
+    .clk               (clk),
+    .clk_tag           (clk_tag),
+    .rst_q             (rst_q),
+    .clear             (clear),
+    .s0_valid          (s0_valid),
+    .s0_op             (s0_op),
+    .s0_read           (s0_read),
+    .config_block      (config_block),
+    .busy              (select_busy),
+    .late_busy         (select_late_busy),
+    .s1_capture        (s1_capture),
+    .way_entry         (way_entry),
+    .way_corrected     (way_corrected),
+    .way_poisoned      (way_poisoned),
+    .near_entry        (near_entry),
+    .far_entry         (far_entry),
+    .bank_e4_valid     (bank_e4_valid),
+    .bank_e4           (bank_e4),
+    .s4_valid          (s4_valid),
+    .s4_op             (s4_op),
+    .s4_entry          (s4_entry),
+    .s4_write          (s4_write),
+    .s4_hit_onehot     (s4_hit_onehot),
+    .s4_hit            (s4_hit),
+    .s4_corrected      (s4_corrected),
+    .s4_poisoned       (s4_poisoned),
+    .s4_hit_way        (s4_hit_way),
+    .s4_hit_state      (s4_hit_state),
+    .s4_demand_hit     (s4_demand_hit),
+    .s4_dead_write     (s4_dead_write),
+    .s4_install        (s4_install),
+    .s4_install_onehot (s4_install_onehot),
+    .s4_install_way    (s4_install_way),
+    .s4_victim_valid   (s4_victim_valid),
+    .s4_victim         (s4_victim),
+    .s4_error_report   (s4_error_report)
   );
 
   // Reuse predictor
@@ -309,38 +310,48 @@ module llc_tag
   );
 
   // Encode and write back
+  entry_t s4_install_entry;
+
+  always_comb begin
+    s4_install_entry.tag   = s4_op.tag;
+    s4_install_entry.state = s4_op.fill_state;
+    s4_install_entry.age   = s4_op.fill_age;
+  end
+
   tag_writeback #(
     .WAYS (WAYS)
   ) u_writeback (
-    .clk              (clk),
-    .clk_tag          (clk_tag),
-    .rst_q            (rst_q),
-    .clear            (clear),
-    .scan_en          (scan_en),
-    .write_slot       (write_slot),
-    .sweep_active     (sweep_active),
-    .sweep_set        (sweep_count[SWEEP_W-1:1]),
-    .s0_read          (s0_read),
-    .s0_set           (s0_op.set),
-    .s4_tag_valid     (s4_tag_valid),
-    .s4_set           (s4_op.set),
-    .s4_entry         (s4_entry),
-    .s4_write         (s4_write),
-    .s4_hit_onehot    (s4_hit_onehot),
-    .s4_demand_hit    (s4_demand_hit),
-    .s4_dead_write    (s4_dead_write),
-    .s4_dead          (s4_dead),
-    .inject_mask      (inject_mask),
-    .inject_way       (inject_way),
-    .inject_armed     (inject_armed),
-    .inject_fire      (inject_fire),
-    .write_pending    (write_pending),
-    .near_entry       (near_entry),
-    .far_entry        (far_entry),
-    .macro_addr       (macro_addr),
-    .macro_enable     (macro_enable),
-    .macro_write      (macro_write),
-    .macro_write_data (macro_write_data)
+    .clk               (clk),
+    .clk_tag           (clk_tag),
+    .rst_q             (rst_q),
+    .clear             (clear),
+    .scan_en           (scan_en),
+    .write_slot        (write_slot),
+    .sweep_active      (sweep_active),
+    .sweep_set         (sweep_count[SWEEP_W-1:1]),
+    .s0_read           (s0_read),
+    .s0_set            (s0_op.set),
+    .s4_tag_valid      (s4_tag_valid),
+    .s4_set            (s4_op.set),
+    .s4_entry          (s4_entry),
+    .s4_write          (s4_write),
+    .s4_hit_onehot     (s4_hit_onehot),
+    .s4_install_onehot (s4_install_onehot),
+    .s4_install_entry  (s4_install_entry),
+    .s4_demand_hit     (s4_demand_hit),
+    .s4_dead_write     (s4_dead_write),
+    .s4_dead           (s4_dead),
+    .inject_mask       (inject_mask),
+    .inject_way        (inject_way),
+    .inject_armed      (inject_armed),
+    .inject_fire       (inject_fire),
+    .write_pending     (write_pending),
+    .near_entry        (near_entry),
+    .far_entry         (far_entry),
+    .macro_addr        (macro_addr),
+    .macro_enable      (macro_enable),
+    .macro_write       (macro_write),
+    .macro_write_data  (macro_write_data)
   );
 
   // Victim records

@@ -4,7 +4,6 @@ module req_ingress
   import llc_tag_pkg::*;
 (
   input  logic                clk,
-  input  logic                clk_tag,
   input  logic                rst_q,
 
   input  logic                req_accept,
@@ -68,14 +67,16 @@ module req_ingress
     end
   end
 
-  // Capture the accepted operation
-  always_ff @(posedge clk_tag) begin
+  // Capture the accepted operation on the free clock.
+  // The accept terms come from the ports, so they may only reach a stage gate
+  // next to these flops and never the tag unit gate.
+  always_ff @(posedge clk) begin
     if (req_accept | fill_accept) begin
       s0_op <= op;
     end
   end
 
-  always_ff @(posedge clk_tag) begin
+  always_ff @(posedge clk) begin
     if (req_accept) begin
       s0_offset   <= offset;
       s0_pc       <= req_flit[FLIT_PC_LSB +: PC_W];

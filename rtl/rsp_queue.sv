@@ -67,16 +67,32 @@ module rsp_queue
     end
   end
 
-  // Shift toward the head, new responses behind the last one kept
+  // Find the place of a new response
+  logic [QUEUE_DEPTH-1:0] load;
+  logic [QUEUE_DEPTH-1:0] take;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      load[i] = pop | (push & (count == COUNT_W'(i)));
+      take[i] = push & (pop ? (count == COUNT_W'(i + 1)) : (count == COUNT_W'(i)));
+    end
+  end
+
+  // Shift toward the head, new responses behind the last one kept.
+  // rsp_ready enters only the last term of each load enable, since these enables
+  // become clock gates. The last place takes the new response on any pop, as
+  // it is empty afterwards unless the push lands there.
   always_ff @(posedge clk_queue) begin
     held <= held_next;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push & (count_kept == COUNT_W'(i))) begin
-        data[i]     <= push_data;
-        wait_seq[i] <= push_hold_seq;
-      end else if (pop & (i < QUEUE_DEPTH - 1)) begin
-        data[i]     <= data[(i + 1) % QUEUE_DEPTH];
-        wait_seq[i] <= wait_seq[(i + 1) % QUEUE_DEPTH];
+      if (load[i]) begin
+        if (take[i] | (i == QUEUE_DEPTH - 1)) begin
+          data[i]     <= push_data;
+          wait_seq[i] <= push_hold_seq;
+        end else begin
+          data[i]     <= data[(i + 1) % QUEUE_DEPTH];
+          wait_seq[i] <= wait_seq[(i + 1) % QUEUE_DEPTH];
+        end
       end
     end
   end

@@ -64,16 +64,14 @@ module sampler (
   logic hit;
   logic any_free;
   logic [7:0] target;
-  logic [2:0] target_rank;
-  logic [8:0] target_sum;
-  logic [5:0][9:0] target_index;
 
   logic s3_hit;
   logic s3_replace_valid;
   logic [7:0] s3_target;
-  logic [2:0] s3_old_rank;
-  logic [8:0] s3_target_sum;
-  logic [5:0][9:0] s3_target_index;
+  logic [2:0] target_rank;
+  logic [8:0] target_sum;
+  logic [5:0][9:0] target_index;
+  logic [2:0] old_rank;
   logic [9:0] last_sum;
   logic [9:0] threshold;
   logic train;
@@ -86,6 +84,7 @@ module sampler (
   logic s4_upper;
   logic [5:0] s4_row;
   logic s4_train;
+  logic [5:0][9:0] s4_target_index;
 
   logic [31:0] unused_meta_bits;
   logic [15:0] unused_index_bits;
@@ -192,31 +191,32 @@ module sampler (
   assign oldest_entry = oldest_candidate0 & (~oldest_candidate0 + 8'd1);
   assign target = hit ? hit_entry : any_free ? free_entry : oldest_entry;
 
-  // Select the fields of the chosen entry
-  always_comb begin
-    target_rank = '0;
-    target_sum = '0;
-    target_index = '0;
-    for (int e = 0; e < 8; e++) begin
-      target_rank = target_rank | (s2_meta[e].rank & {3{target[e]}});
-      target_sum = target_sum | (s2_meta[e].sum & {9{target[e]}});
-      target_index = target_index | (s2_indices[e] & {60{target[e]}});
-    end
-  end
-
+  // Register the choice only
   always_ff @(posedge clk) begin
     if (active[2]) begin
       s3_hit <= hit;
       s3_replace_valid <= ~any_free;
       s3_target <= target;
-      s3_old_rank <= (hit | ~any_free) ? target_rank : 3'd7;
-      s3_target_sum <= target_sum;
-      s3_target_index <= target_index;
     end
   end
 
+  // Select the fields of the chosen entry in S3
+  // The row registers hold until E4, since accesses are at least two cycles apart.
+  always_comb begin
+    target_rank = '0;
+    target_sum = '0;
+    target_index = '0;
+    for (int e = 0; e < 8; e++) begin
+      target_rank = target_rank | (s2_meta[e].rank & {3{s3_target[e]}});
+      target_sum = target_sum | (s2_meta[e].sum & {9{s3_target[e]}});
+      target_index = target_index | (s2_indices[e] & {60{s3_target[e]}});
+    end
+  end
+
+  assign old_rank = (s3_hit | s3_replace_valid) ? target_rank : 3'd7;
+
   // Decide the training in S3
-  assign last_sum = {s3_target_sum[8], s3_target_sum};
+  assign last_sum = {target_sum[8], target_sum};
   assign threshold = {2'd0, train_threshold};
   assign train = s3_hit ? (signed'(last_sum) > -signed'(threshold))
                         : (s3_replace_valid & (signed'(last_sum) < signed'(threshold)));
@@ -225,7 +225,7 @@ module sampler (
   for (genvar e = 0; e < 8; e++) begin : gen_entry
     always_comb begin
       new_meta[e] = s2_meta[e];
-      new_meta[e].rank = s2_meta[e].rank + {2'd0, s2_meta[e].rank < s3_old_rank};
+      new_meta[e].rank = s2_meta[e].rank + {2'd0, s2_meta[e].rank < old_rank};
       if (s3_target[e]) begin
         new_meta[e].valid = 1'b1;
         new_meta[e].tag = s2_tag;
@@ -250,13 +250,14 @@ module sampler (
       s4_upper <= upper;
       s4_row <= s2_row;
       s4_train <= train;
+      s4_target_index <= target_index;
     end
   end
 
   // Hand the training to the trainer in S4
   assign train_request = active[4] & s4_train;
   assign train_up = ~s3_hit;
-  assign train_index = s3_target_index;
+  assign train_index = s4_target_index;
 
   // Check that reads and writes keep to their slots
   always_ff @(posedge clk)

@@ -46,6 +46,7 @@ module tag_select
   output logic                   s4_demand_hit,
   output logic                   s4_dead_write,
   output logic                   s4_install,
+  output logic   [WAYS-1:0]      s4_install_onehot,
   output logic   [WAY_W-1:0]     s4_install_way,
   output logic                   s4_victim_valid,
   output victim_t                s4_victim,
@@ -161,12 +162,8 @@ module tag_select
   // Pick the lowest set bit
   function automatic logic [WAYS-1:0] lowest(logic [WAYS-1:0] bits);
     logic [WAYS-1:0] onehot;
-    logic            found;
-    onehot = '0;
-    found  = 1'b0;
     for (int w = 0; w < WAYS; w++) begin
-      onehot[w] = bits[w] & ~found;
-      found     = found | bits[w];
+      onehot[w] = bits[w] & ~|(bits & ((WAYS'(1) << w) - WAYS'(1)));
     end
     return onehot;
   endfunction
@@ -223,53 +220,58 @@ module tag_select
   assign demand     = s3_op.is_lookup & ((s3_op.opcode == OP_READ) | (s3_op.opcode == OP_READ_UNIQUE));
   assign demand_hit = demand & hit;
 
-  // Choose the victim, an invalid way first, else the oldest after ageing
-  logic [WAYS-1:0]    usable;
-  logic [WAYS-1:0]    free;
-  logic [WAYS-1:0]    free_onehot;
-  logic [WAYS-1:0]    oldest;
-  logic [WAYS-1:0]    oldest_onehot;
-  logic [WAYS-1:0]    install_onehot;
-  logic [AGE_W-1:0]   max_age;
-  logic [AGE_W-1:0]   age_step;
-  logic [3:1]         age_seen;
-  logic [TAG_W-1:0]   victim_tag;
-  logic [STATE_W-1:0] victim_state;
-  logic               fill_legal;
-  logic               fill_apply;
-  logic               present;
-  logic               install;
-  logic               evict;
-  logic               ageing;
+  // Choose the victim, an invalid way first, else the oldest after ageing.
+  // Ageing adds one step to every usable way, so the oldest way is the lowest way
+  // of the largest age. The lowest way of each age is found alongside that age.
+  logic [WAYS-1:0]        usable;
+  logic [WAYS-1:0]        free;
+  logic [WAYS-1:0]        dirty;
+  logic [WAYS-1:0]        free_onehot;
+  logic [3:0][WAYS-1:0]   aged;
+  logic [3:0][WAYS-1:0]   aged_onehot;
+  logic [3:0]             aged_dirty;
+  logic [3:0]             age_pick;
+  logic [WAYS-1:0]        oldest_onehot;
+  logic [WAYS-1:0]        install_onehot;
+  logic [AGE_W-1:0]       age_step;
+  logic                   victim_dirty;
+  logic                   fill_legal;
+  logic                   fill_apply;
+  logic                   present;
+  logic                   install;
+  logic                   evict;
+  logic                   ageing;
 
   always_comb begin
-    age_seen = '0;
     for (int w = 0; w < WAYS; w++) begin
       usable[w] = ~s3_poisoned[w];
       free[w]   = ~s3_poisoned[w] & (s3_entry[w].state == ST_INVALID);
-      for (int a = 1; a < 4; a++) begin
-        age_seen[a] = age_seen[a] | (usable[w] & (s3_entry[w].age == AGE_W'(a)));
+      dirty[w]  = s3_entry[w].state[DIRTY_BIT];
+      for (int a = 0; a < 4; a++) begin
+        aged[a][w] = usable[w] & (s3_entry[w].age == AGE_W'(a));
       end
-    end
-    if (age_seen[3]) begin
-      max_age = 2'd3;
-    end else if (age_seen[2]) begin
-      max_age = 2'd2;
-    end else if (age_seen[1]) begin
-      max_age = 2'd1;
-    end else begin
-      max_age = 2'd0;
-    end
-    age_step = 2'd3 - max_age;
-    for (int w = 0; w < WAYS; w++) begin
-      oldest[w] = usable[w] & (s3_entry[w].age == max_age);
     end
   end
 
-  assign free_onehot   = lowest(free);
-  assign oldest_onehot = lowest(oldest);
-  assign victim_tag    = way_tag(oldest_onehot, s3_entry);
-  assign victim_state  = way_state(oldest_onehot, s3_entry);
+  // Pick the largest age present and the lowest way of each age
+  assign age_pick[3] = |aged[3];
+  assign age_pick[2] = ~|aged[3] & |aged[2];
+  assign age_pick[1] = ~|aged[3] & ~|aged[2] & |aged[1];
+  assign age_pick[0] = ~|aged[3] & ~|aged[2] & ~|aged[1];
+
+  always_comb begin
+    oldest_onehot = '0;
+    victim_dirty  = 1'b0;
+    for (int a = 0; a < 4; a++) begin
+      aged_onehot[a] = lowest(aged[a]);
+      aged_dirty[a]  = |(aged_onehot[a] & dirty);
+      oldest_onehot  = oldest_onehot | (aged_onehot[a] & {WAYS{age_pick[a]}});
+      victim_dirty   = victim_dirty | (aged_dirty[a] & age_pick[a]);
+    end
+  end
+
+  assign age_step    = {~age_pick[3] & ~age_pick[2], ~age_pick[3] & ~age_pick[1]};
+  assign free_onehot = lowest(free);
 
   assign fill_legal = (s3_op.fill_state == ST_SHARED_CLEAN) | (s3_op.fill_state == ST_EXCLUSIVE_CLEAN)
                     | (s3_op.fill_state == ST_SHARED_DIRTY) | (s3_op.fill_state == ST_EXCLUSIVE_DIRTY);
@@ -277,13 +279,14 @@ module tag_select
   assign present    = fill_apply & hit;
   assign install    = fill_apply & ~hit & |usable;
   assign evict      = install & ~|free;
-  assign ageing     = evict & (age_step != '0);
+  assign ageing     = evict & ~age_pick[3];
 
   assign install_onehot = (|free) ? free_onehot : oldest_onehot;
 
   // Form the next entry of every way.
   // During reset and the sweep every way is treated as poisoned, so the write registers
-  // hold the zero codeword that the sweep writes.
+  // hold the zero codeword that the sweep writes. The installed entry is put in at S4,
+  // so the S4 registers keep the old tag and state of the victim way for its record.
   entry_t [WAYS-1:0] next_entry;
   logic   [WAYS-1:0] next_write;
 
@@ -315,10 +318,6 @@ module tag_select
         endcase
       end else if (present & hit_onehot[w]) begin
         updated.state = s3_op.fill_state | {old.state[DIRTY_BIT], 2'b00};
-      end else if (install & install_onehot[w]) begin
-        updated.tag   = s3_op.tag;
-        updated.state = s3_op.fill_state;
-        updated.age   = s3_op.fill_age;
       end else if (ageing & usable[w]) begin
         updated.age = old.age + age_step;
       end
@@ -333,33 +332,18 @@ module tag_select
 
   assign demand_state = {hit_state[DIRTY_BIT], (s3_op.opcode == OP_READ) ? 2'b01 : 2'b10};
 
-  // Build the victim record and the early data-bank command
-  logic    invalidate_dirty;
-  victim_t victim;
+  // Build the early data-bank command
+  logic             invalidate_dirty;
+  logic [WAY_W-1:0] command_way;
 
   assign invalidate_dirty = s3_op.is_lookup & (s3_op.opcode == OP_INVALIDATE) & hit
                           & hit_state[DIRTY_BIT];
-
-  always_comb begin
-    victim = '0;
-    victim.txn = s3_op.txn;
-    if (s3_op.is_fill) begin
-      victim.cause = CAUSE_EVICTION;
-      victim.way   = way_index(oldest_onehot);
-      victim.state = victim_state;
-      victim.line  = {victim_tag, s3_op.set};
-    end else begin
-      victim.cause = CAUSE_INVALIDATION;
-      victim.way   = way_index(hit_onehot);
-      victim.state = hit_state;
-      victim.line  = {s3_op.tag, s3_op.set};
-    end
-  end
+  assign command_way      = s3_op.is_fill ? way_index(oldest_onehot) : way_index(hit_onehot);
 
   always_comb begin
     bank_e4.txn = s3_op.txn;
     bank_e4.set = s3_op.set;
-    bank_e4.way = victim.way;
+    bank_e4.way = command_way;
     bank_e4.op  = BANK_READ_VICTIM;
     bank_e4_valid = 1'b0;
     if (s3_valid & s3_op.is_lookup & hit) begin
@@ -370,7 +354,7 @@ module tag_select
         bank_e4.op = BANK_WRITE_BACK;
       end
     end
-    if (s3_valid & evict & victim_state[DIRTY_BIT]) begin
+    if (s3_valid & evict & victim_dirty) begin
       bank_e4_valid = 1'b1;
     end
   end
@@ -385,20 +369,37 @@ module tag_select
 
   always_ff @(posedge clk_tag) begin
     if (s3_valid | clear) begin
-      s4_op           <= s3_op;
-      s4_hit_onehot   <= hit_onehot;
-      s4_hit          <= hit;
-      s4_corrected    <= s3_corrected;
-      s4_poisoned     <= s3_poisoned;
-      s4_hit_way      <= way_index(hit_onehot);
-      s4_hit_state    <= hit_state;
-      s4_demand_hit   <= demand_hit & ~clear;
-      s4_dead_write   <= (demand_state != hit_state) | (hit_age != 2'd3);
-      s4_install      <= install;
-      s4_install_way  <= way_index(install_onehot);
-      s4_victim_valid <= invalidate_dirty | evict;
-      s4_victim       <= victim;
-      s4_error_report <= s3_op.is_fill & |s3_poisoned;
+      s4_op             <= s3_op;
+      s4_hit_onehot     <= hit_onehot;
+      s4_hit            <= hit;
+      s4_corrected      <= s3_corrected;
+      s4_poisoned       <= s3_poisoned;
+      s4_hit_way        <= way_index(hit_onehot);
+      s4_hit_state      <= hit_state;
+      s4_demand_hit     <= demand_hit & ~clear;
+      s4_dead_write     <= (demand_state != hit_state) | (hit_age != 2'd3);
+      s4_install        <= install;
+      s4_install_onehot <= install_onehot & {WAYS{install & ~clear}};
+      s4_install_way    <= way_index(install_onehot);
+      s4_victim_valid   <= invalidate_dirty | evict;
+      s4_error_report   <= s3_op.is_fill & |s3_poisoned;
+    end
+  end
+
+  // Build the victim record in S4 from the old entry of the victim way
+  always_comb begin
+    s4_victim = '0;
+    s4_victim.txn = s4_op.txn;
+    if (s4_op.is_fill) begin
+      s4_victim.cause = CAUSE_EVICTION;
+      s4_victim.way   = s4_install_way;
+      s4_victim.state = way_state(s4_install_onehot, s4_entry);
+      s4_victim.line  = {way_tag(s4_install_onehot, s4_entry), s4_op.set};
+    end else begin
+      s4_victim.cause = CAUSE_INVALIDATION;
+      s4_victim.way   = s4_hit_way;
+      s4_victim.state = s4_hit_state;
+      s4_victim.line  = {s4_op.tag, s4_op.set};
     end
   end
 

@@ -24,6 +24,8 @@ module tag_writeback
   input  entry_t [WAYS-1:0]           s4_entry,
   input  logic   [WAYS-1:0]           s4_write,
   input  logic   [WAYS-1:0]           s4_hit_onehot,
+  input  logic   [WAYS-1:0]           s4_install_onehot,
+  input  entry_t                      s4_install_entry,
   input  logic                        s4_demand_hit,
   input  logic                        s4_dead_write,
   input  logic                        s4_dead,
@@ -57,11 +59,16 @@ module tag_writeback
   logic [WAYS-1:0][CODE_W-1:0]   w_code;
   logic                          sweep_write;
 
-  // Apply the dead verdict to the hit way, which arrives registered at E4
+  // Put in the installed entry, and apply the dead verdict to the hit way, which
+  // arrives registered at E4
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      dead_way[w]   = s4_demand_hit & s4_hit_onehot[w] & s4_dead;
-      near_entry[w] = s4_entry[w];
+      dead_way[w] = s4_demand_hit & s4_hit_onehot[w] & s4_dead;
+      if (s4_install_onehot[w]) begin
+        near_entry[w] = s4_install_entry;
+      end else begin
+        near_entry[w] = s4_entry[w];
+      end
       if (dead_way[w]) begin
         near_entry[w].age = 2'd3;
       end

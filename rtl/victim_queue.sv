@@ -101,13 +101,29 @@ module victim_queue
     end
   end
 
-  // Shift toward the head, new records behind the last one kept
+  // Find the place of a new record
+  logic [QUEUE_DEPTH-1:0] load;
+  logic [QUEUE_DEPTH-1:0] take;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      load[i] = pop | (push & (count == COUNT_W'(i)));
+      take[i] = push & (pop ? (count == COUNT_W'(i + 1)) : (count == COUNT_W'(i)));
+    end
+  end
+
+  // Shift toward the head, new records behind the last one kept.
+  // victim_ready enters only the last term of each load enable, since these
+  // enables become clock gates. The last place takes the new record on any pop,
+  // as it is empty afterwards unless the push lands there.
   always_ff @(posedge clk_queue) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push & (count_kept == COUNT_W'(i))) begin
-        entries[i] <= push_record;
-      end else if (pop & (i < QUEUE_DEPTH - 1)) begin
-        entries[i] <= entries[(i + 1) % QUEUE_DEPTH];
+      if (load[i]) begin
+        if (take[i] | (i == QUEUE_DEPTH - 1)) begin
+          entries[i] <= push_record;
+        end else begin
+          entries[i] <= entries[(i + 1) % QUEUE_DEPTH];
+        end
       end
     end
   end
