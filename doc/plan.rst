@@ -117,7 +117,7 @@ counted from the accepting edge E0.
      - threshold compare, verdict
    * - S4
      - E4 to E5
-     - dead verdict applied, encoding, response and victim records
+     - dead verdict and install applied, encoding, response and victim records
      - sampler decision
    * - W
      - E5 to E6
@@ -129,6 +129,11 @@ before the write lands. S2 therefore takes the entries of an older operation of 
 same set in place of the macro's data, the newer of the two winning. A request's bank
 command is sampled at E5 and its response at E6, one cycle inside the limits of 6 and
 7 cycles.
+
+S3 finds the victim way in parallel for each age and registers only the chosen way,
+and S4 builds the victim record and installs the fill from the S4 registers. The S0
+registers load on the free clock behind their own stage gate, so that no input port
+reaches a unit clock gate near the root.
 
 Clocks and modes
 ----------------
