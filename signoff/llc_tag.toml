@@ -1,11 +1,15 @@
-include = "signoff/llc_tag.limits.toml"
+include = ["signoff/llc_tag.limits.toml", "signoff/llc_tag.sources.toml"]
 design = "design.json"
 patience = 4
 
+# flow build folder, as flow/flow.mk's FLOW_BUILD
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/llc_tag/base/1_2_yosys.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/results/asap7/llc_tag/base/1_2_yosys.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # functional mode, scan_en held low
 [[mode]]
@@ -34,3 +38,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and are stitched into 16 chains after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["victim_data[54]", "victim_data[55]"]
+reason = "reserved bits of the victim record, 0 by the specification"
+
+[[allow]]
+what = "unread_input"
+names = ["req_flit[71]", "req_flit[72]", "req_flit[73]", "req_flit[74]", "req_flit[75]", "req_flit[76]", "req_flit[77]", "req_flit[78]", "req_flit[79]", "fill_data[51]", "fill_data[52]", "fill_data[53]", "fill_data[54]", "fill_data[55]", "fill_data[56]", "fill_data[57]", "fill_data[58]", "fill_data[59]", "fill_data[60]", "fill_data[61]", "fill_data[62]", "fill_data[63]"]
+reason = "the requesting core and the reserved bits of the flit, and the reserved bits of the fill, which the specification has the block ignore"

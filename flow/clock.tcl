@@ -1,0 +1,376 @@
+# llc_tag clock tree settings and helpers
+
+# cells barred as in synthesis
+set dont_use_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}
+
+# Build the tree from the fastest flavour, since two gate levels and a
+# 400 um spread leave little of the insertion limit.
+set unit_gate_master ICGx4_ASAP7_75t_SL
+set stage_gate_master ICGx2_ASAP7_75t_SL
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_leaf_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_buffer_distance 50
+set clock_cluster_size 12
+set clock_cluster_diameter 20
+
+# Macro clock pins arrive this much ahead of their earliest launching register, in ps.
+set macro_clock_margin 5.0
+
+# Macro clock pins closer than this share one buffer, in um.
+set macro_group_reach 20.0
+
+# macro clock feeds: a repeater every span (um), each about the delay given (ps)
+set macro_group_buffer BUFx12_ASAP7_75t_SL
+set macro_repeater BUFx12_ASAP7_75t_SL
+set macro_delay_cell BUFx2_ASAP7_75t_SL
+set macro_repeat_span 60.0
+set macro_repeat_delay 25.0
+set macro_delay_step 15.0
+
+proc sta_pin {inst_name pin_name} {
+    return [sta::find_pin "$inst_name/$pin_name"]
+}
+
+proc late_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value]} {
+        return ""
+    }
+    return $value
+}
+
+# Nets of one gate's tree, down to the registers and the next gates, each with
+# its driving pin as {inst pin x y}.
+proc tree_nets {root} {
+    set found {}
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] ok x y
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set output [[$inst getFirstOutput] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            }
+        }
+        if {$loads > 0} {
+            dict set found [$net getName] [list [[$driver getInst] getName] [[$driver getMTerm] getName] $x $y]
+        }
+    }
+    return $found
+}
+
+# Clock pins of the flip-flops whose outputs reach a macro's inputs.
+proc launching_clock_pins {inst_name} {
+    set inputs {}
+    foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [sta_pin $inst_name [[$iterm getMTerm] getName]]
+        }
+    }
+    set pins {}
+    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+            lappend pins [sta_pin [$inst getName] CLK]
+        }
+    }
+    return $pins
+}
+
+# Make a buffer at a point, driving a new clock net.
+proc clock_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    return $buffer
+}
+
+# Feed a group buffer from a tree net: repeaters every macro_repeat_span along
+# the way, then delay cells just ahead of the group buffer.
+proc feed_group {index source_net sx sy gx gy delays} {
+    global macro_repeater macro_delay_cell macro_repeat_span
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set group_buffer [$block findInst "macro_clock_buffer_$index"]
+
+    # Remove the old feed.
+    set net [[$group_buffer findITerm A] getNet]
+    while {$net ne "NULL" && [string match "macro_clock_feed_${index}_*" [[[$net getFirstOutput] getInst] getName]]} {
+        set inst [[$net getFirstOutput] getInst]
+        set upstream [[$inst findITerm A] getNet]
+        [$group_buffer findITerm A] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upstream
+        [$group_buffer findITerm A] connect $net
+    }
+    [$group_buffer findITerm A] disconnect
+
+    set length [expr {abs($gx - $sx) + abs($gy - $sy)}]
+    set repeaters [expr {int($length / ($macro_repeat_span * $dbu))}]
+    set net [$block findNet $source_net]
+    set stage 0
+    for {set step 1} {$step <= $repeaters} {incr step} {
+        set fraction [expr {double($step) / ($repeaters + 1)}]
+        set buffer [clock_buffer "macro_clock_feed_${index}_$stage" $macro_repeater \
+            [expr {round($sx + ($gx - $sx) * $fraction)}] [expr {round($sy + ($gy - $sy) * $fraction)}]]
+        [$buffer findITerm A] connect $net
+        set net [[$buffer findITerm Y] getNet]
+        incr stage
+    }
+    for {set step 0} {$step < $delays} {incr step} {
+        set buffer [clock_buffer "macro_clock_feed_${index}_$stage" $macro_delay_cell \
+            [expr {$gx - round(($step + 1) * 1.0 * $dbu)}] $gy]
+        [$buffer findITerm A] connect $net
+        set net [[$buffer findITerm Y] getNet]
+        incr stage
+    }
+    [$group_buffer findITerm A] connect $net
+    return $repeaters
+}
+
+proc attach_macro_clocks {macro_clocks margin} {
+    global macro_group_buffer macro_group_reach macro_repeat_span macro_repeat_delay macro_delay_step
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    report_worst_slack -max
+
+    # Group nearby pins of one domain.
+    set groups {}
+    foreach entry $macro_clocks {
+        lassign $entry inst_name pin_name net_name
+        lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] ok x y
+        set placed 0
+        set index 0
+        foreach group $groups {
+            lassign $group domain gx gy members
+            if {$domain eq $net_name && abs($gx - $x) + abs($gy - $y) < $macro_group_reach * $dbu} {
+                lappend members [list $inst_name $pin_name $x $y]
+                set sum_x 0
+                set sum_y 0
+                foreach member $members {
+                    incr sum_x [lindex $member 2]
+                    incr sum_y [lindex $member 3]
+                }
+                set count [llength $members]
+                lset groups $index [list $domain [expr {$sum_x / $count}] [expr {$sum_y / $count}] $members]
+                set placed 1
+                break
+            }
+            incr index
+        }
+        if {!$placed} {
+            lappend groups [list $net_name $x $y [list [list $inst_name $pin_name $x $y]]]
+        }
+    }
+    puts "cts: [llength $macro_clocks] macro clock pins in [llength $groups] groups"
+
+    # Target per group from its launching registers, and the taps of its
+    # unit gate's register tree. The gate's own output is left out, because a
+    # long feed there would slow every branch behind it.
+    set plans {}
+    set index 0
+    foreach group $groups {
+        lassign $group domain gx gy members
+        set earliest ""
+        set inst_names [lsort -unique [lmap member $members {lindex $member 0}]]
+        foreach inst_name $inst_names {
+            foreach pin [launching_clock_pins $inst_name] {
+                set arrival [late_arrival $pin]
+                if {$arrival eq ""} continue
+                if {$earliest eq "" || $arrival < $earliest} {
+                    set earliest $arrival
+                }
+            }
+        }
+        if {$earliest eq ""} {
+            error "cts: no launching register found for $inst_names"
+        }
+        set target [expr {$earliest - $margin}]
+        set candidates {}
+        dict for {net_name driver} [tree_nets [$block findNet $domain]] {
+            if {$net_name eq $domain} continue
+            lassign $driver driver_inst driver_pin dx dy
+            set arrival [late_arrival [sta_pin $driver_inst $driver_pin]]
+            if {$arrival eq ""} continue
+            set length [expr {(abs($dx - $gx) + abs($dy - $gy)) / double($dbu)}]
+            set repeaters [expr {int($length / $macro_repeat_span)}]
+            set span [expr {$length / ($repeaters + 1)}]
+            set estimate [expr {$arrival + ($repeaters + 1) * ($macro_repeat_delay + 0.00166 * $span * $span)}]
+            lappend candidates [list $net_name $estimate $dx $dy]
+        }
+        set candidates [lsort -real -index 1 $candidates]
+        set choice [lindex $candidates 0]
+        foreach candidate $candidates {
+            if {[lindex $candidate 1] <= $target} {
+                set choice $candidate
+            }
+        }
+        dict set plans $index [list $target $choice 0]
+        incr index
+    }
+
+    # Build each feed, then add delay cells where the timer reads a pin too
+    # early, or take a tap one level up where it reads one too late.
+    set index 0
+    foreach group $groups {
+        lassign $group domain gx gy members
+        set buffer [clock_buffer "macro_clock_buffer_$index" $macro_group_buffer $gx $gy]
+        foreach member $members {
+            [[$block findInst [lindex $member 0]] findITerm [lindex $member 1]] connect [[$buffer findITerm Y] getNet]
+        }
+        lassign [dict get $plans $index] target choice delays
+        lassign $choice source_net estimate sx sy
+        feed_group $index $source_net $sx $sy $gx $gy $delays
+        incr index
+    }
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        report_worst_slack -max
+        set changed 0
+        set index 0
+        foreach group $groups {
+            lassign $group domain gx gy members
+            lassign [dict get $plans $index] target choice delays
+            lassign $choice source_net estimate sx sy
+            set latest ""
+            foreach member $members {
+                set arrival [late_arrival [sta_pin [lindex $member 0] [lindex $member 1]]]
+                if {$latest eq "" || $arrival > $latest} {
+                    set latest $arrival
+                }
+            }
+            puts [format "cts: round %d macro_clock_buffer_%d %s from %s with %d delay cells, arrival %.1f ps, target %.1f ps" \
+                $round $index $domain $source_net $delays $latest $target]
+            set wanted $delays
+            if {$latest > $target && $delays > 0} {
+                set wanted [expr {max(0, $delays - int(ceil(($latest - $target) / $macro_delay_step)))}]
+            } elseif {$latest < $target - $macro_delay_step} {
+                set wanted [expr {$delays + int(($target - $latest) / $macro_delay_step)}]
+            } elseif {$latest > $target} {
+                # Take the driver's input net, one level nearer the gate.
+                set driver [[[$block findNet $source_net] getFirstOutput] getInst]
+                set upstream [[$driver findITerm A] getNet]
+                if {$upstream ne "NULL" && [$upstream getName] ne $domain} {
+                    lassign [[$upstream getFirstOutput] getAvgXY] ok ux uy
+                    set choice [list [$upstream getName] 0 $ux $uy]
+                    lassign $choice source_net estimate sx sy
+                    set wanted -1
+                }
+            }
+            if {$wanted != $delays} {
+                set wanted [expr {max(0, $wanted)}]
+                feed_group $index $source_net $sx $sy $gx $gy $wanted
+                dict set plans $index [list $target $choice $wanted]
+                incr changed
+            }
+            incr index
+        }
+        if {$changed == 0} break
+    }
+}
+
+# Late arrival at the slow corner over flops and macro clock pins, by group.
+proc report_clock_arrivals {} {
+    report_worst_slack -max
+    set groups {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set arrival [late_arrival [sta_pin [$inst getName] CLK]]
+        if {$arrival ne ""} {
+            dict lappend groups flops $arrival
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+            set arrival [late_arrival [sta_pin [$inst getName] [[$iterm getMTerm] getName]]]
+            if {$arrival ne ""} {
+                dict lappend groups [[$inst getMaster] getName] $arrival
+            }
+        }
+    }
+    set all {}
+    dict for {group values} $groups {
+        lappend all {*}$values
+        puts [format "clock: %-20s %5d sinks, arrival %6.1f to %6.1f ps" $group [llength $values] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    set low [tcl::mathfunc::min {*}$all]
+    set high [tcl::mathfunc::max {*}$all]
+    puts [format "clock: insertion %.1f ps, skew %.1f ps over %d sinks" $high [expr {$high - $low}] [llength $all]]
+}
+
+# repair margins after the tree, in ps
+set cts_setup_margin 40.0
+set hold_margin 15.0
+set hold_cells {*/HB*xp67_ASAP7_75t_*}
+
+# Name the cells that hold repair added holdN, whatever the resizer called
+# them, so that they can be told from every other buffer.
+proc instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc name_hold_buffers {before} {
+    set block [ord::get_db_block]
+    set number 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^hold([0-9]+)$} [$inst getName] -> value]} {
+            set number [expr {max($number, $value)}]
+        }
+    }
+    set renamed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] || [regexp {^hold[0-9]+$} $name]} continue
+        if {![regexp {^(BUF|HB|DLY)} [[$inst getMaster] getName]]} continue
+        $inst rename hold[incr number]
+        incr renamed
+    }
+    puts "hold: $renamed new cells named holdN"
+}
+
+proc report_hold_buffers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0.0
+    set hold 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set cells [expr {$cells + $area}]
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+            set hold [expr {$hold + $area}]
+            incr count
+        }
+    }
+    puts [format "hold: %d buffers, %.1f of %.1f um2 cell area, %.2f%%" $count $hold $cells [expr {100.0 * $hold / $cells}]]
+}
+
+# routing
+set route_adjustment 0.3
+set route_setup_margin 10.0
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set eco_hold_margin 5.0
