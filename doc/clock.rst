@@ -20,8 +20,16 @@ Figures
 -------
 
 The figures below are from the project's clock check (``make check-clock-tree``)
-on the routed database named in the table, in the ``func`` mode at the slow corner
-with extracted parasitics. Insertion delay is the latest arrival at a sink, and skew
-is the spread of arrivals over the group.
+on the routed database of RTL commit f70a121 and flow commit ddeafa4 (runs/004),
+in the ``func`` mode at the slow corner with extracted parasitics. Insertion delay
+is the latest arrival at a sink, and skew is the spread of arrivals over the group.
+The file below is copied from the check's output.
+
+The tree misses both limits: 414.5 ps of insertion against 350 ps, and 136.2 ps of
+skew against 80 ps. Most of the spread is among the flops (316 to 415 ps), whose
+routed clock wires added delay that the placement estimate did not show. The macro
+groups arrive early, as intended, 278 to 357 ps. The stage gate that clocks 546 flops
+spread over the whole band is the largest single source of late arrivals, and
+cloning it by region is the next step.
 
 .. include:: clock_figures.rst

@@ -67,3 +67,46 @@ One row for each run that decided something. Slack is at the slow corner in the
      - not run
      - 58,188 with macros
      - 002
+   * - clock tree and global route, first layout
+     - 4b48100 RTL
+     - global route
+     - -184.8
+     - -5,598
+     - +30.5
+     - 0
+     - not run
+     - 4,489 cells
+     - 003
+   * - clock tree and repair, RTL fixes
+     - f70a121
+     - clock tree and repair
+     - +29.3
+     - 0
+     - +14.6 (fast)
+     - not run
+     - not run
+     - 4,431 cells
+     - 003
+   * - first layout, routed, whole sign-off
+     - 4b48100 RTL
+     - GDS, sign-off
+     - -80.9 (sign-off)
+     - -4,165 (sign-off)
+     - -1.5 (sign-off)
+     - 0
+     - 0 routing violations, deck passed on 233 windows
+     - 4,489 cells
+     - 004
+   * - second layout, routed and filled
+     - f70a121, ddeafa4
+     - GDS
+     - +28.9 (flow)
+     - 0 (flow)
+     - -18.6 (flow, fast)
+     - 0
+     - 0 routing violations
+     - 4,474 cells
+     - 004
+
+RTL freeze is declared at commit f70a121, after the clock-tree run of record 003.
+An RTL change after it needs a reason from a report, a review or a failing test.

@@ -1,0 +1,96 @@
+Run 004: first routed layout and the first whole sign-off run
+=============================================================
+
+Two routed layouts were made. The first (build/flow, RTL of commit 4b48100, flow
+scripts as they then stood) went through a whole ``signoff run`` in both modes. The
+second (build/flow_v2, RTL of commit f70a121 with the S0, S3 and sampler fixes of
+run 003, flow of commit ddeafa4) is the layout of the README's figures.
+
+Flow figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First layout
+     - Second layout
+   * - After repair with the tree (slow setup, slow and fast hold)
+     - -131.6, +24.8, +5.5 ps
+     - +29.3, +29.6, +14.6 ps
+   * - Global route (slow setup WNS, TNS)
+     - -184.8, -5,598 ps, overflow 0
+     - -4.8, -6.7 ps, overflow 0
+   * - Detailed route
+     - 0 violations after iteration 6, 25 min
+     - 0 violations, 45 min (machine shared)
+   * - After fill, extracted (worst setup, worst hold)
+     - not kept
+     - +28.9 ps, -18.6 ps
+   * - Clock insertion, skew over all sinks
+     - 412 ps, 133 ps
+     - see doc/clock.rst
+   * - Hold buffers
+     - 2,616, 5.95% of cell area
+     - 2,618, 5.97% of cell area
+   * - Filler and tap cells
+     - 1.6 million
+     - 1.6 million
+
+The ECO stage ran once on the first layout and was stopped after 10 minutes. Its
+incremental global route, in a fresh session, re-guided every net, and detailed
+routing started on the whole block:
+
+.. code-block:: text
+
+   Completing 20% with 248089 violations.
+
+The final database was then written from the filled one without repairs, and the
+ECO's repair round is off by default (``ECO_REPAIR``) until it reroutes only the
+nets that it touches. Both final databases therefore carry the violations that the
+round was meant to fix.
+
+Whole sign-off run on the first layout
+--------------------------------------
+
+``signoff run signoff/llc_tag.toml -j 8`` took over an hour. Its lines:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   FAIL  structure    4 of 6 items passed
+           fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": victim_data[54], victim_data[55]
+           fail unread_input: 22 unread inputs not listed under [[allow]] what = "unread_input": fill_data[51], ...
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 1650 of 4377 registers' next states differ from the RTL: s4_entry[126], ...
+   PASS  placement, grid, crossings, lvs, macros, power, drc, parasitics, corners, ir
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 94 pins over; worst _22784_/C 0.3554 ns (at most 0.32)
+   FAIL  slack        33 of 36 items passed
+           fail setup/func/SS: -0.080924 ns (at least 0), fill_valid to u_gate_tag.u_cell/ENA; 177 of 11831 endpoints miss
+           fail hold/func/FF: -0.001537 ns (at least 0), ... to u_predictor.u_sampler.s4_meta[216]$_DFF_P_/SI
+
+Diagnosis and what followed:
+
+- ``structure``: the two constant outputs are the victim record's reserved bits, and
+  the 22 unread inputs are the flit's core field and reserved bits and the fill's
+  reserved bits. The specification has the block ignore them, so they are listed
+  under ``[[allow]]`` with that reason. The run on the second layout passes.
+- ``rtl``: this layout was older than the RTL, whose S3 and sampler had been changed
+  meanwhile (run 003). ``equiv`` passed, so layout and synthesis agree.
+- ``slack``: the setup miss is the unit-gate enable path that run 003 removed from the
+  RTL. The hold miss of 1.5 ps is the kind of miss the ECO round is for.
+- ``electrical``: a BUFx8 driving about 80 loads exceeds the 320 ps slew limit once
+  routed. The ECO round's ``repair_design`` with a 15 ps slew margin is the fix.
+- ``drc`` ran on 233 of the die's 1,161 windows and passed. ``ir`` passed at 0.95%,
+  but was fed over the block pins, before the feed points under the assumed M8
+  straps were added to the configuration.
+
+The routing, clocks and constraint checks of this run had not reported when this
+record was written.
+
+Not run on the second layout at the time of this record: the whole sign-off run
+(started, see signoff/pending), ``make views``, the idle-power, scan-shift and
+four-state checks on the routed netlist.

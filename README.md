@@ -4,36 +4,43 @@
 last-level cache: 2,048 sets of 14 ways under SEC-DED, with six weight tables and a
 sampler of 64 sets that trains them. It takes requests from the mesh stop, installs
 fills from miss handling, returns victims and drives the data-bank command of the
-slice's data arrays. It is implemented flat in ASAP7 at 1.0 GHz, with about 26,000
+slice's data arrays. It is implemented flat in ASAP7 at 1.0 GHz, with about 30,000
 standard cells and 23 SRAM macros.
 
-![Placed layout: tag macros along the north edge, weight tables and samplers in the band below](doc/layout.png)
+![Routed layout: tag macros along the north edge, weight tables and samplers in the band below](doc/layout.png)
 
-The picture is the placed design of commit 9f4caa7 (macros in red, logic in blue),
-drawn by `scripts/layout_picture.py`.
+The picture is the routed and filled layout of RTL commit f70a121 and flow commit
+ddeafa4 (macros in red, logic in blue, fill and taps in grey), drawn by
+`scripts/layout_picture.py`.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, models and the flow through
-placement are in place, and the placed design meets setup at the slow corner with
-ideal clocks. The clock tree, routing, GDS and the whole sign-off run are open, so
-every target that needs them is open.
+The design is **not signed off**. RTL, testbench, protocol models, the flow to a
+routed and filled GDS, and the project's own checks are in place. RTL freeze is
+declared at commit f70a121: a later RTL change needs a reason from a report, a
+review or a failing test. The whole `signoff run` has been made once, on an
+earlier layout (runs/004). On the current layout it was started but had not
+finished when these figures were taken, so its open items are in
+`signoff/pending` as far as they are known. The clock tree misses its insertion
+and skew limits, and the ECO round that should clear the last hold and slew misses
+is not working yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slice clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS 0 (worst +7.1 ps) with global-route parasitics, ideal clocks | placement, 9f4caa7, runs/002 |
-| Hold at SS and FF, 8 ps uncertainty | 0 | open, no clock tree yet | |
-| Lookup interval, sustained | 2 cycles | 2.000 | bench `workload`, 9f4caa7 |
-| Hit accepted to data-bank command | 6 cycles | 5 | bench `workload`, 9f4caa7 |
-| Request accepted to response | 7 cycles | 6 | bench `workload`, 9f4caa7 |
-| Starting utilization | 53% | 52.96% | `check-utilization`, 9f4caa7 |
-| SLVT share of cells | 28% | 7.85% | `check-slvt-share` on the placed database, 9f4caa7 |
-| Clock insertion delay | 350 ps | open | |
-| Clock skew over flops and macro clock pins | 80 ps | open | |
-| Hold buffers | 10% of cell area | open | |
-| Idle standard-cell power against full load | 15% | 5.6%, an estimate without a clock tree | `check-idle-power` on the placed database, 9f4caa7 |
-| Static IR drop, VDD and VSS | 3% | open | |
-| Planned size | about 48,000 cells | 25,866 cells at 14 ways | placement, 9f4caa7, runs/001 |
+| Slice clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | worst setup slack +28.9 ps after route and fill, flow's own timing with extracted parasitics | runs/004, second layout |
+| Hold at SS and FF, 8 ps uncertainty | 0 | worst hold slack -18.6 ps after fill, no ECO round | runs/004, second layout |
+| Lookup interval, sustained | 2 cycles | 2.000 | bench `workload`, f70a121 |
+| Hit accepted to data-bank command | 6 cycles | 5 | bench `workload`, f70a121 |
+| Request accepted to response | 7 cycles | 6 | bench `workload`, f70a121 |
+| Starting utilization | 53% | 52.96% | `check-utilization`, placement of 9f4caa7 |
+| SLVT share of cells | 28% | 11.50% | `check-slvt-share`, routed layout of f70a121 |
+| Clock insertion delay | 350 ps | 414.5 ps, **missed** | `check-clock-tree`, routed layout of f70a121, doc/clock.rst |
+| Clock skew over flops and macro clock pins | 80 ps | 136.2 ps, **missed** | as above |
+| Gated flops | 90% | 99.1% | as above |
+| Hold buffers | 10% of cell area | 5.97% | `check-hold-buffer-share`, routed layout of f70a121 |
+| Idle standard-cell power against full load | 15% | 5.6%, an estimate on the placed design without a clock tree | `check-idle-power`, placement of 9f4caa7 |
+| Static IR drop, VDD and VSS | 3% | 0.95% on the first layout, fed over the block pins; open with the planned feed points | sign-off `ir`, runs/004 |
+| Planned size | about 48,000 cells | 24,904 cells after synthesis, 29,577 routed with buffers, at 14 ways | runs/001, runs/004 |
 
 The design holds about half the planned cell count. `WAYS` was set to 14, the top of
 its allowed range, after the first synthesis counted 23,957 cells at 12 ways
@@ -48,7 +55,7 @@ its allowed range, after the first synthesis counted 23,957 cells at 12 ways
 | `tb/` | self-checking testbench and reference model |
 | `model/` | Murphi models of the messages and the pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis settings and the Tcl stages from scan to placement |
+| `flow/` | synthesis settings and the Tcl stages from scan to GDS and views |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | locked limits, sign-off configuration, open items |
 | `doc/` | specification and plan (reStructuredText) |
@@ -71,7 +78,12 @@ package `rumur`.
 | `make ci` | the test command: bench on the RTL, flow through placement, early sign-off, floorplan check |
 | `make function` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, scan, floorplan, power grid and placement into `build/flow/` |
+| `make final` | clock tree, routing, fill, ECO stage and GDS |
+| `make views` | hand-off views into `build/views/` |
+| `make signoff` | the whole sign-off run, then the project's own checks |
+| `make own-checks` | utilization, SLVT share, hold buffers, clock tree, idle power, scan shift, four-state reset |
 | `make model` | both Murphi models, outside CI |
 
-`build/` holds every result. Keep it as a link to a folder outside the checkout.
-`.ci/run` installs what it needs and calls `make ci`.
+`build/` holds every result. Keep it as a link to a folder outside the checkout. A
+stage is redone when the content of its sources changes, not their dates. `.ci/run`
+installs what it needs and calls `make ci`, which took 21 minutes on this machine.
