@@ -56,8 +56,11 @@ checks-netlist:
 check-idle-power: checks-netlist
 	$(CHECKS_PYTHON) scripts/check_idle_power.py | tee $(CHECKS_BUILD)/idle_power.log
 
+# chains as recorded beside the database that the netlist comes from
+CHECK_CHAINS ?= $(if $(CHECK_DB),$(dir $(CHECK_DB))scan_chains.txt,$(CHECKS_ROOT)/build/flow/scan_chains.txt)
+
 check-scan-shift: checks-netlist
-	$(CHECKS_PYTHON) scripts/check_scan_shift.py | tee $(CHECKS_BUILD)/scan_shift.log
+	$(CHECKS_PYTHON) scripts/check_scan_shift.py --chains $(CHECK_CHAINS) | tee $(CHECKS_BUILD)/scan_shift.log
 
 check-xprop-reset: checks-netlist
 	$(CHECKS_PYTHON) scripts/check_xprop_reset.py | tee $(CHECKS_BUILD)/xprop_reset.log
