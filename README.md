@@ -37,8 +37,10 @@ is not working yet.
 | Clock insertion delay | 350 ps | 414.5 ps, **missed** | `check-clock-tree`, routed layout of f70a121, doc/clock.rst |
 | Clock skew over flops and macro clock pins | 80 ps | 136.2 ps, **missed** | as above |
 | Gated flops | 90% | 99.1% | as above |
+| Scan shift through all 16 chains | no wrong bit | 16 chains of 301 to 303 flops pass | `check-scan-shift`, routed layout of f70a121 |
+| No unknown control output after reset, four-state | 0 | 0 over 4,144 edges | `check-xprop-reset`, routed layout of f70a121 |
 | Hold buffers | 10% of cell area | 5.97% | `check-hold-buffer-share`, routed layout of f70a121 |
-| Idle standard-cell power against full load | 15% | 5.6%, an estimate on the placed design without a clock tree | `check-idle-power`, placement of 9f4caa7 |
+| Idle standard-cell power against full load | 15% | 13.09% (1.20 of 9.18 mW), slow-corner Liberty, extracted parasitics | `check-idle-power`, routed layout of f70a121 |
 | Static IR drop, VDD and VSS | 3% | 0.95% on the first layout, fed over the block pins; open with the planned feed points | sign-off `ir`, runs/004 |
 | Planned size | about 48,000 cells | 24,904 cells after synthesis, 29,577 routed with buffers, at 14 ways | runs/001, runs/004 |
 
