@@ -1,4 +1,4 @@
-# llc_tag clock tree settings and helpers
+# llc_tag clock tree settings and procedures
 
 # cells barred as in synthesis
 set dont_use_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}

@@ -79,7 +79,7 @@ var
   victims: array [0..VICTIM_DEPTH-1] of Victim;
   victim_count: 0..VICTIM_DEPTH;
 
--- state helpers
+-- state functions
 function dirty(s: State): boolean;
 begin
   return s = SHARED_DIRTY | s = EXCLUSIVE_DIRTY;

@@ -95,7 +95,8 @@ case-hold-buffer-share:
 
 case-clock-tree:
 	@mkdir -p $(CHECKS_BUILD)/cases
-	cd $(CHECKS_ROOT) && CHECK_DB=tests/cases/clock_tree_skewed.def CLOCK_SPEF=tests/cases/clock_tree_skewed.spef \
+	cd $(CHECKS_ROOT) && tclsh tests/cases/clock_tree_skewed_parasitics.tcl $(CHECKS_BUILD)/cases/clock_tree_skewed.spef
+	cd $(CHECKS_ROOT) && CHECK_DB=tests/cases/clock_tree_skewed.def CLOCK_SPEF=$(CHECKS_BUILD)/cases/clock_tree_skewed.spef \
 		CLOCK_SDC=tests/cases/clock_tree_skewed.sdc CLOCK_TABLE=$(CHECKS_BUILD)/cases/clock_tree.rst \
 		$(CHECKS_CASE_OPENROAD) scripts/check_clock_tree.tcl | tee $(CHECKS_CASE_LOG)
 	grep -qx 'clock_tree: FAIL' $(CHECKS_CASE_LOG)

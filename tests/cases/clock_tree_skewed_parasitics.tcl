@@ -1,3 +1,8 @@
+# Hand-made parasitics for the skewed clock-tree case: one slow leaf net
+# tclsh tests/cases/clock_tree_skewed_parasitics.tcl OUT.spef
+
+set file [open [lindex $argv 0] w]
+puts -nonewline $file {
 *SPEF "IEEE 1481-1998"
 *DESIGN "clock_tree_skewed"
 *DATE ""
@@ -27,3 +32,5 @@
 2 leaf_b:1 flop_1:CLK 500
 3 leaf_b:1 flop_2:CLK 500
 *END
+}
+close $file
