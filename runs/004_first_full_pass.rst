@@ -53,7 +53,7 @@ round was meant to fix.
 Whole sign-off run on the first layout
 --------------------------------------
 
-``signoff run signoff/llc_tag.toml -j 8`` took over an hour. Its lines:
+``signoff run signoff/llc_tag.toml -j 8`` ran for 95 minutes. Its lines:
 
 .. code-block:: text
 
@@ -88,8 +88,9 @@ Diagnosis and what followed:
   but was fed over the block pins, before the feed points under the assumed M8
   straps were added to the configuration.
 
-The routing, clocks and constraint checks of this run had not reported when this
-record was written.
+The run was stopped after 95 minutes, when the session that started it ended.
+By then routing, clocks, sdc, constrained, exceptions, goals and record had not
+reported, so this run leaves them unjudged.
 
 Not run on the second layout at the time of this record: the whole sign-off run
 (started, see signoff/pending), ``make views``, the idle-power, scan-shift and

@@ -18,9 +18,10 @@ ddeafa4 (macros in red, logic in blue, fill and taps in grey), drawn by
 The design is **not signed off**. RTL, testbench, protocol models, the flow to a
 routed and filled GDS, and the project's own checks are in place. RTL freeze is
 declared at commit f70a121: a later RTL change needs a reason from a report, a
-review or a failing test. The whole `signoff run` has been made once, on an
-earlier layout (runs/004). On the current layout it was started but had not
-finished when these figures were taken, so its open items are in
+review or a failing test. A whole `signoff run` was made on an earlier layout
+(runs/004) and stopped after 95 minutes, before routing, clocks, sdc, constrained,
+exceptions, goals and record had reported. On the current layout it was started
+again and had not finished when these figures were taken, so its open items are in
 `signoff/pending` as far as they are known. The clock tree misses its insertion
 and skew limits, and the ECO round that should clear the last hold and slew misses
 is not working yet.
