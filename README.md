@@ -28,8 +28,10 @@ is not working yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slice clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | worst setup slack +28.9 ps after route and fill, flow's own timing with extracted parasitics | runs/004, second layout |
-| Hold at SS and FF, 8 ps uncertainty | 0 | worst hold slack -18.6 ps after fill, no ECO round | runs/004, second layout |
+| Slice clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup met at SS, TT and FF in both modes | sign-off `slack`, routed layout of f70a121, runs/004 |
+| Hold at SS and FF, 8 ps uncertainty | 0 | -9.0 ps at FF on 7 input-port endpoints, **missed**; no ECO round | sign-off `slack`, as above |
+| Slew at every pin | 320 ps | 337.5 ps at 11 pins, **missed** | sign-off `electrical`, as above |
+| Routing, DRC, LVS | no violation | routing, drc (233 of 1,161 windows) and lvs pass | sign-off, as above |
 | Lookup interval, sustained | 2 cycles | 2.000 | bench `workload`, f70a121 |
 | Hit accepted to data-bank command | 6 cycles | 5 | bench `workload`, f70a121 |
 | Request accepted to response | 7 cycles | 6 | bench `workload`, f70a121 |
