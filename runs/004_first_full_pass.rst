@@ -92,6 +92,31 @@ The run was stopped after 95 minutes, when the session that started it ended.
 By then routing, clocks, sdc, constrained, exceptions, goals and record had not
 reported, so this run leaves them unjudged.
 
-Not run on the second layout at the time of this record: the whole sign-off run
-(started, see signoff/pending), ``make views``, the idle-power, scan-shift and
-four-state checks on the routed netlist.
+Sign-off run on the second layout
+---------------------------------
+
+``signoff run signoff/llc_tag.toml -j 8 -D flow=build/flow_v2`` on the routed
+layout of RTL f70a121. The lines that had reported when this record was written:
+
+.. code-block:: text
+
+   PASS  size, structure, design, equiv, bench, coverage, rtl, gatesim, placement,
+         mutants, grid, lvs, crossings, macros, drc, parasitics, corners, routing
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 11 pins over; worst place4936/A 0.3375 ns (at most 0.32)
+   FAIL  slack        30 of 36 items passed
+           fail hold/func/FF: -0.00898 ns (at least 0), fill_data[40] to s0_op[5]$_DFF_P_/D; 7 of 11775 endpoints miss
+
+Setup passes at every corner in both modes, so the RTL changes of run 003 closed the
+setup misses of the first layout. ``rtl`` and ``structure`` pass now that the layout
+matches the RTL and the reserved bits are listed. The hold misses are input ports
+into the S0 registers, which since run 003 load on the free clock behind a stage
+gate near the registers, so they see the clock later than the mean arrival that the
+port budgets count from. Hold buffers at those inputs are the ECO round's job. The
+power, ir, clocks, sdc, constrained, exceptions, goals and record checks had not
+reported.
+
+The project's own checks on the same layout: SLVT share 11.50%, hold buffers 5.97%,
+clock insertion 414.5 ps and skew 136.2 ps (both missed), gated flops 99.1%, idle
+power 13.09% of full load, scan shift through all 16 chains and the four-state reset
+check pass. The hand-off views were written into build/views from this layout.
