@@ -101,7 +101,10 @@ layout of RTL f70a121. The lines that had reported when this record was written:
 .. code-block:: text
 
    PASS  size, structure, design, equiv, bench, coverage, rtl, gatesim, placement,
-         mutants, grid, lvs, crossings, macros, drc, parasitics, corners, routing
+         mutants, grid, lvs, crossings, macros, drc, parasitics, corners, routing,
+         power, exceptions, constrained, sdc
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 176.79 ps (at most 60), gen_way[10].u_way.captured_data[0]$_DFF_P_/CLK; 1 of 4807 pins over
    FAIL  electrical   11 of 13 items passed
            fail slew/func/SS: 11 pins over; worst place4936/A 0.3375 ns (at most 0.32)
    FAIL  slack        30 of 36 items passed
@@ -112,9 +115,9 @@ setup misses of the first layout. ``rtl`` and ``structure`` pass now that the la
 matches the RTL and the reserved bits are listed. The hold misses are input ports
 into the S0 registers, which since run 003 load on the free clock behind a stage
 gate near the registers, so they see the clock later than the mean arrival that the
-port budgets count from. Hold buffers at those inputs are the ECO round's job. The
-power, ir, clocks, sdc, constrained, exceptions, goals and record checks had not
-reported.
+port budgets count from. Hold buffers at those inputs are the ECO round's job. One clock pin
+of 4,807 has a slow edge at the typical corner, while port skew passes. The ir,
+goals and record checks had not reported.
 
 The project's own checks on the same layout: SLVT share 11.50%, hold buffers 5.97%,
 clock insertion 414.5 ps and skew 136.2 ps (both missed), gated flops 99.1%, idle

@@ -32,6 +32,7 @@ is not working yet.
 | Hold at SS and FF, 8 ps uncertainty | 0 | -9.0 ps at FF on 7 input-port endpoints, **missed**; no ECO round | sign-off `slack`, as above |
 | Slew at every pin | 320 ps | 337.5 ps at 11 pins, **missed** | sign-off `electrical`, as above |
 | Routing, DRC, LVS | no violation | routing, drc (233 of 1,161 windows) and lvs pass | sign-off, as above |
+| Clock-pin slew at TT | 60 ps | 176.8 ps at one of 4,807 clock pins, **missed** | sign-off `clocks`, as above |
 | Lookup interval, sustained | 2 cycles | 2.000 | bench `workload`, f70a121 |
 | Hit accepted to data-bank command | 6 cycles | 5 | bench `workload`, f70a121 |
 | Request accepted to response | 7 cycles | 6 | bench `workload`, f70a121 |
