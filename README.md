@@ -21,8 +21,9 @@ declared at commit f70a121: a later RTL change needs a reason from a report, a
 review or a failing test. A whole `signoff run` was made on an earlier layout
 (runs/004) and stopped after 95 minutes, before routing, clocks, sdc, constrained,
 exceptions, goals and record had reported. On the current layout it was started
-again and had not finished when these figures were taken, so its open items are in
-`signoff/pending` as far as they are known. The clock tree misses its insertion
+again, and every check but ir, goals and record had reported when these figures were
+taken. Its misses are in `signoff/pending`: hold at input ports, slew at 11 pins and
+one slow clock pin, all waiting for the ECO round. The clock tree misses its insertion
 and skew limits, and the ECO round that should clear the last hold and slew misses
 is not working yet.
 
