@@ -116,8 +116,22 @@ matches the RTL and the reserved bits are listed. The hold misses are input port
 into the S0 registers, which since run 003 load on the free clock behind a stage
 gate near the registers, so they see the clock later than the mean arrival that the
 port budgets count from. Hold buffers at those inputs are the ECO round's job. One clock pin
-of 4,807 has a slow edge at the typical corner, while port skew passes. The ir,
-goals and record checks had not reported.
+of 4,807 has a slow edge at the typical corner, while port skew passes. The run
+ended as follows:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD at the 507 points of power.sources; VSS at the 507 points of power.sources
+   PASS  goals        3 of 3 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for llc_tag: run once with --record, and commit it
+   SIGNOFF FAIL llc_tag (not signed off): 25 passed; failed: slack, clocks, electrical, record
+
+Its figures include ``ir_drop_pct`` 2.17 (15.2 mV), ``power_mw`` 143.6 (macros
+137.6), ``setup_slack_ns`` +0.020, ``hold_slack_ns`` -0.009, ``clock_latency_ns``
+0.328 and ``clock_skew_ns`` 0.093 (signoff's own definitions), and
+``utilisation_pct`` 54.0 after routing.
 
 The project's own checks on the same layout: SLVT share 11.50%, hold buffers 5.97%,
 clock insertion 414.5 ps and skew 136.2 ps (both missed), gated flops 99.1%, idle

@@ -97,14 +97,14 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 0 routing violations, deck passed on 233 windows
      - 4,489 cells
      - 004
-   * - second layout, routed and filled
+   * - second layout, routed, whole sign-off
      - f70a121, ddeafa4
-     - GDS
-     - +28.9 (flow)
-     - 0 (flow)
-     - -18.6 (flow, fast)
+     - GDS, sign-off
+     - +20.2 (sign-off)
+     - 0 (sign-off)
+     - -9.0 (sign-off, FF)
      - 0
-     - 0 routing violations
+     - 0 routing violations, deck passed on 233 windows
      - 4,474 cells
      - 004
 
