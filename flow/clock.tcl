@@ -17,6 +17,10 @@ set clock_cluster_diameter 20
 # Macro clock pins arrive this much ahead of their earliest launching register, in ps.
 set macro_clock_margin 5.0
 
+# A group that arrives up to this much after its target is left as it is, in ps.
+# Taking a tap one level up for a 1 ps miss made one group 31 ps early.
+set macro_clock_tolerance 10.0
+
 # Macro clock pins closer than this share one buffer, in um.
 set macro_group_reach 20.0
 
@@ -27,6 +31,128 @@ set macro_delay_cell BUFx2_ASAP7_75t_SL
 set macro_repeat_span 60.0
 set macro_repeat_delay 25.0
 set macro_delay_step 15.0
+
+# Stage gates whose registers spread wider than this, or number more, are
+# cloned so that each copy clocks one region (um, sinks). A copy is not made
+# for fewer registers than the smallest region.
+set region_span 100.0
+set region_sinks 160
+set region_min_sinks 40
+
+# A macro that stands between registers of one region, and covers at least
+# half of their extent across the split, divides the region at its centre.
+# Returns {axis position} or {} when no macro stands between them.
+proc macro_between {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set low(1) [tcl::mathfunc::min {*}$xs]
+    set high(1) [tcl::mathfunc::max {*}$xs]
+    set low(2) [tcl::mathfunc::min {*}$ys]
+    set high(2) [tcl::mathfunc::max {*}$ys]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set lower(1) [$box xMin]
+        set upper(1) [$box xMax]
+        set lower(2) [$box yMin]
+        set upper(2) [$box yMax]
+        foreach {axis other} {1 2 2 1} {
+            if {$lower($axis) <= $low($axis) || $upper($axis) >= $high($axis)} continue
+            set extent [expr {$high($other) - $low($other)}]
+            set overlap [expr {min($upper($other), $high($other)) - max($lower($other), $low($other))}]
+            if {$overlap >= 0.5 * $extent} {
+                return [list $axis [expr {($lower($axis) + $upper($axis)) / 2}]]
+            }
+        }
+    }
+    return {}
+}
+
+# Split sinks {iterm x y} into regions: first at any macro that stands
+# between them, since a tree wire around a macro was the latest branch, then
+# by halving the longer side at the median until each region is small enough.
+proc split_region {sinks span_limit count_limit min_count} {
+    set cut [macro_between $sinks]
+    if {$cut ne {}} {
+        lassign $cut axis position
+        set before {}
+        set after {}
+        foreach sink $sinks {
+            if {[lindex $sink $axis] < $position} {
+                lappend before $sink
+            } else {
+                lappend after $sink
+            }
+        }
+        return [concat \
+            [split_region $before $span_limit $count_limit $min_count] \
+            [split_region $after $span_limit $count_limit $min_count]]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count [llength $sinks]
+    if {$count < 2 * $min_count} {
+        return [list $sinks]
+    }
+    if {$count <= $count_limit && $width + $height <= $span_limit * $dbu} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {$count / 2}]
+    return [concat \
+        [split_region [lrange $sorted 0 [expr {$half - 1}]] $span_limit $count_limit $min_count] \
+        [split_region [lrange $sorted $half end] $span_limit $count_limit $min_count]]
+}
+
+# Clone a stage gate once for each region of its registers beyond the first.
+# Each copy takes the same clock, enable and test enable, and drives a new net.
+# Returns the copies.
+proc clone_gate_by_region {gate} {
+    global region_span region_sinks region_min_sinks
+    set block [ord::get_db_block]
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isSequential]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] == 0} {
+        return {}
+    }
+    set regions [split_region $sinks $region_span $region_sinks $region_min_sinks]
+    set copies {}
+    set index 0
+    foreach region [lrange $regions 1 end] {
+        incr index
+        set name "[$gate getName]_region$index"
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            set net [[$gate findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                [$copy findITerm $pin] connect $net
+            }
+        }
+        set net [odb::dbNet_create $block "[$output getName]_region$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach sink $region {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend copies $copy
+    }
+    puts [format "cts: %s split into %d regions of %s registers" [$gate getName] [llength $regions] \
+        [join [lmap region $regions {llength $region}] ", "]]
+    return $copies
+}
 
 proc sta_pin {inst_name pin_name} {
     return [sta::find_pin "$inst_name/$pin_name"]
@@ -144,7 +270,8 @@ proc feed_group {index source_net sx sy gx gy delays} {
 }
 
 proc attach_macro_clocks {macro_clocks margin} {
-    global macro_group_buffer macro_group_reach macro_repeat_span macro_repeat_delay macro_delay_step
+    global macro_group_buffer macro_group_reach macro_repeat_span macro_repeat_delay macro_delay_step \
+        macro_clock_tolerance
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     report_worst_slack -max
@@ -238,7 +365,7 @@ proc attach_macro_clocks {macro_clocks margin} {
         feed_group $index $source_net $sx $sy $gx $gy $delays
         incr index
     }
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
         estimate_parasitics -placement
         report_worst_slack -max
         set changed 0
@@ -257,15 +384,18 @@ proc attach_macro_clocks {macro_clocks margin} {
             puts [format "cts: round %d macro_clock_buffer_%d %s from %s with %d delay cells, arrival %.1f ps, target %.1f ps" \
                 $round $index $domain $source_net $delays $latest $target]
             set wanted $delays
-            if {$latest > $target && $delays > 0} {
+            if {$latest > $target + $macro_clock_tolerance && $delays > 0} {
                 set wanted [expr {max(0, $delays - int(ceil(($latest - $target) / $macro_delay_step)))}]
             } elseif {$latest < $target - $macro_delay_step} {
                 set wanted [expr {$delays + int(($target - $latest) / $macro_delay_step)}]
-            } elseif {$latest > $target} {
-                # Take the driver's input net, one level nearer the gate.
+            } elseif {$latest > $target + $macro_clock_tolerance} {
+                # Take the driver's input net, one level nearer the gate, and
+                # the gate's own output last: two weight-table groups fed from
+                # the tree's first delay buffer still arrived 30 to 58 ps late.
                 set driver [[[$block findNet $source_net] getFirstOutput] getInst]
-                set upstream [[$driver findITerm A] getNet]
-                if {$upstream ne "NULL" && [$upstream getName] ne $domain} {
+                set input [$driver findITerm A]
+                set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+                if {$upstream ne "NULL"} {
                     lassign [[$upstream getFirstOutput] getAvgXY] ok ux uy
                     set choice [list [$upstream getName] 0 $ux $uy]
                     lassign $choice source_net estimate sx sy

@@ -41,6 +41,14 @@ foreach inst $unit_gates {
     incr offset [expr {round(3.0 * $dbu)}]
 }
 
+# Clone each stage gate whose registers spread over the band, so that every
+# copy feeds a compact tree. One gate fed 546 registers over 350 um, and its
+# tree set the latest arrival of the whole clock.
+foreach inst $stage_gates {
+    lappend stage_gates {*}[clone_gate_by_region $inst]
+}
+puts "cts: [llength $stage_gates] stage gates after cloning"
+
 # Put each stage gate at the centroid of its registers.
 foreach inst $stage_gates {
     set sum_x 0

@@ -20,8 +20,10 @@ load_parasitics global_routing
 report_corners 5_groute_before
 
 # Repair what the routed parasitics show, and reroute the nets that moved.
+# Slew is repaired to 10% under the limit, because extraction after detailed
+# routing read up to 5.5% more than global routing on 11 pins (runs/004).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 set before_hold [instance_names]
 unset_dont_use [get_lib_cells $hold_cells]
