@@ -6,15 +6,29 @@ just inside the core above the clock pin. Each unit gate feeds the tree of its
 unit: tag datapath, predictor datapath, sampler and output queues. The control
 registers that must see every edge (reset and sweep, slot phase, turn bit, valid
 bits, queue pointers and room counters) hang on the ungated root. Below the unit
-gates, 29 stage gates made by synthesis from register load enables stand at the
-centroid of the registers that each one clocks.
+gates stand 29 stage gates made by synthesis from register load enables.
+
+A stage gate whose registers spread wide is cloned by region before the tree is
+built (``clone_gate_by_region`` in flow/clock.tcl). Its registers are first divided
+at any macro that stands between them and covers at least half of their extent
+across the cut, and then halved along the longer side until a region holds at most
+160 registers within 100 um (width plus height); a region of fewer than 80
+registers is divided only at a macro. Each
+copy takes the gate's clock, enable and test enable, and stands at the centroid of
+its region's registers. The gate that fed 546 registers over 350 um set the latest
+arrival of the first routed layout; a region that wrapped around a sampler macro set
+it on the next one (runs/005).
 
 The tree is built from SLVT buffers, with clock wires estimated on M5. The macro
 clock pins are taken off their nets before the tree is built and hung afterwards on
 their unit's register tree. Each group of macro clock pins is fed from the tree net
 whose arrival is closest to, and no later than, the earliest register that launches
 the macro's address, enables or write data, less 5 ps. This eases hold on the macro
-inputs, which the plan's review found to be the largest source of hold buffers.
+inputs, which the plan's review found to be the largest source of hold buffers. The
+target is raised where needed so that no macro group arrives more than 45 ps before
+the latest flop, because routing took the macro feeds further below their placement
+estimate than the register tree, and the skew limit counts macros and flops
+together. A group within 10 ps after its target is left as it is.
 
 Figures
 -------

@@ -17,6 +17,12 @@ set clock_cluster_diameter 20
 # Macro clock pins arrive this much ahead of their earliest launching register, in ps.
 set macro_clock_margin 5.0
 
+# Macro clock pins arrive no earlier than this much before the latest flop, in
+# ps, so that skew over flops and macros keeps inside its 80 ps limit. Routing
+# took the macro feeds up to 32 ps below their placement estimate and the flops 7,
+# and one sampler group ended 81 ps before the latest flop.
+set macro_clock_floor 45.0
+
 # A group that arrives up to this much after its target is left as it is, in ps.
 # Taking a tap one level up for a 1 ps miss made one group 31 ps early.
 set macro_clock_tolerance 10.0
@@ -271,7 +277,7 @@ proc feed_group {index source_net sx sy gx gy delays} {
 
 proc attach_macro_clocks {macro_clocks margin} {
     global macro_group_buffer macro_group_reach macro_repeat_span macro_repeat_delay macro_delay_step \
-        macro_clock_tolerance
+        macro_clock_tolerance macro_clock_floor
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     report_worst_slack -max
@@ -306,6 +312,17 @@ proc attach_macro_clocks {macro_clocks margin} {
     }
     puts "cts: [llength $macro_clocks] macro clock pins in [llength $groups] groups"
 
+    # The latest flop, for the floor under every target.
+    set latest_flop 0.0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set arrival [late_arrival [sta_pin [$inst getName] CLK]]
+        if {$arrival ne "" && $arrival > $latest_flop} {
+            set latest_flop $arrival
+        }
+    }
+    puts [format "cts: latest flop %.1f ps, macro clock floor %.1f ps" $latest_flop [expr {$latest_flop - $macro_clock_floor}]]
+
     # Target per group from its launching registers, and the taps of its
     # unit gate's register tree. The gate's own output is left out, because a
     # long feed there would slow every branch behind it.
@@ -327,7 +344,7 @@ proc attach_macro_clocks {macro_clocks margin} {
         if {$earliest eq ""} {
             error "cts: no launching register found for $inst_names"
         }
-        set target [expr {$earliest - $margin}]
+        set target [expr {max($earliest - $margin, $latest_flop - $macro_clock_floor)}]
         set candidates {}
         dict for {net_name driver} [tree_nets [$block findNet $domain]] {
             if {$net_name eq $domain} continue

@@ -6,6 +6,13 @@ source $::env(FLOW_DIR)/open_corners.tcl
 
 report_corners 4_cts
 
+# Slew and capacitance first: the gate copies made with the tree hang on the
+# scan enable and gate enable nets far from those nets' buffers (596 ps of slew
+# on one copy's SE). scan_en is freed for this, as at placement.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 # setup at the slow corner
 # The margin covers the difference between placement estimates and global
 # routing seen on the placed design.

@@ -1,7 +1,10 @@
 # llc_tag last repairs on the routed database
 
 set stage_input $::env(FLOW_BUILD)/6_fill.odb
-set stage_parasitics extract
+# Parasitics from the fill stage's extraction. Extracting in this session
+# rewrites every wire, and detailed routing then reworked the whole block
+# (267,211 violations at 20% of the first pass, runs/005).
+set stage_parasitics spef
 set stage_spef $::env(FLOW_BUILD)/6_fill.spef
 source $::env(FLOW_DIR)/open_corners.tcl
 set block [ord::get_db_block]
@@ -23,10 +26,90 @@ if {$electrical > 0} {
     set failing 1
 }
 
+# Guides for a net whose pins changed: its old guides, if any, and the box of
+# its pins widened by one routing cell, on M1 (pin access) to M4, snapped
+# outward to the global routing grid.
+proc add_pin_box_guides {net} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] == 0} {
+        return
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set die [$block getDieArea]
+    set gx0 [$die xMin]
+    set gy0 [$die yMin]
+    set gx1 [$die xMax]
+    set gy1 [$die yMax]
+    # the grid lines around the box, then one step further out
+    foreach x $xs { if {$x <= $x0} { set gx0 $x } }
+    foreach y $ys { if {$y <= $y0} { set gy0 $y } }
+    foreach x [lreverse $xs] { if {$x >= $x1} { set gx1 $x } }
+    foreach y [lreverse $ys] { if {$y >= $y1} { set gy1 $y } }
+    set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set gx0 [expr {max([$die xMin], $gx0 - $step_x)}]
+    set gy0 [expr {max([$die yMin], $gy0 - $step_y)}]
+    set gx1 [expr {min([$die xMax], $gx1 + $step_x)}]
+    set gy1 [expr {min([$die yMax], $gy1 + $step_y)}]
+    set m2 [$tech findLayer M2]
+    foreach name {M1 M2 M3 M4} {
+        set layer [$tech findLayer $name]
+        set via_layer [expr {$name eq "M1" ? $m2 : $layer}]
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+    }
+}
+
+# Signal nets on cells within reach (um) of a changed cell, clock nets too if
+# clocks is 1.
+proc neighbour_nets {changed reach clocks} {
+    set block [ord::get_db_block]
+    set margin [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        foreach area $boxes {
+            lassign $area ax0 ay0 ax1 ay1
+            if {$x1 < $ax0 || $x0 > $ax1 || $y1 < $ay0 || $y0 > $ay1} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {!$clocks && [$net getSigType] eq "CLOCK"} continue
+                dict set nets [$net getName] $net
+            }
+            break
+        }
+    }
+    return $nets
+}
+
 # Repair on extracted parasitics, then reroute only the nets whose pins were
-# added, resized or moved. The round is off unless ECO_REPAIR is 1, because its
-# incremental global route re-guided every net and detailed routing then
-# rerouted the whole block without converging (runs/004).
+# added, resized or moved. The round runs when ECO_REPAIR is 1, which the
+# Makefile sets.
 set repair_round [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
 if {$failing && !$repair_round} {
     puts "eco: violations remain, repair round not run (ECO_REPAIR is not 1)"
@@ -36,8 +119,13 @@ if {$failing && $repair_round} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
+    # The global router keeps no state in the database. In a fresh session its
+    # incremental mode found no nets to route, so new nets got no guides and
+    # detailed routing crashed; a full global route ahead of it made detailed
+    # routing rework the whole block (267,150 violations at 20%, runs/005).
+    # The round therefore leaves the router out: untouched nets keep their
+    # guides and wires, and each touched net gets guides over its pins' box.
     remove_fillers
-    global_route -start_incremental
 
     # Free scan_en for slew and capacitance, as at placement.
     unset_case_analysis [get_ports scan_en]
@@ -66,9 +154,11 @@ if {$failing && $repair_round} {
         $inst setPlacementStatus PLACED
     }
     set touched {}
+    set changed {}
     foreach inst [$block getInsts] {
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
         if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+        lappend changed $inst
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -76,15 +166,41 @@ if {$failing && $repair_round} {
             }
         }
     }
-    puts "eco: rerouting [dict size $touched] nets"
+    puts "eco: [llength $changed] cells added, resized or moved, [dict size $touched] nets rerouted"
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        add_pin_box_guides $net
     }
-    global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
-    detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+    # A pin beside a changed cell can lose its access point, and detailed routing
+    # then stops (DRT-1231, on a scan input next to a hold buffer). The wires of
+    # nets on cells that abut a changed cell are rerouted too, within their own
+    # guides; on a second stop the reach widens and takes clock nets as well.
+    set attempt 0
+    foreach {reach clocks} {1.0 0 5.0 1} {
+        incr attempt
+        set near [neighbour_nets $changed $reach $clocks]
+        set cleared 0
+        dict for {name net} $near {
+            if {[dict exists $touched $name]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        puts "eco: attempt $attempt, wires of $cleared nets within $reach um of a changed cell cleared"
+        if {![catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+            break
+        }
+        puts "eco: detailed routing stopped: $message"
+        if {$attempt == 2} {
+            error "eco: detailed routing stopped twice"
+        }
+    }
     filler_placement $filler_cells
     global_connect
     check_placement -verbose

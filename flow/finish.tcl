@@ -11,3 +11,8 @@ global_connect
 check_placement -verbose
 
 write_db $build/6_fill.odb
+
+# Extract after the database is written, since extraction rewrites the wires
+# and the ECO round routes on the written ones.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_fill.spef

@@ -96,7 +96,7 @@ cts: $(FLOW_BUILD)/4_repair.odb
 route: $(FLOW_BUILD)/6_fill.odb
 
 # last repairs on the routed database, then the database, DEF and SPEF
-ECO_REPAIR ?= 0
+ECO_REPAIR ?= 1
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/6_fill.odb $(call stamp,$(FLOW_DIR)/eco.tcl) $(call stamp,$(FLOW_DIR)/open_corners.tcl) $(call stamp,$(ROUTE_COMMON))
 	ECO_REPAIR=$(ECO_REPAIR) $(FLOW_RUN) -log $(FLOW_BUILD)/logs/6_eco.log $(FLOW_DIR)/eco.tcl
 

@@ -23,7 +23,9 @@ report_corners 5_groute_before
 # Slew is repaired to 10% under the limit, because extraction after detailed
 # routing read up to 5.5% more than global routing on 11 pins (runs/004).
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 set before_hold [instance_names]
 unset_dont_use [get_lib_cells $hold_cells]
