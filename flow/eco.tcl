@@ -107,6 +107,41 @@ proc neighbour_nets {changed reach clocks} {
     return $nets
 }
 
+# Put each new hold cell at the centroid of its loads. Without wire estimates
+# for new nets, hold repair left a delay cell beside an input port driving the
+# whole wire to the port's buffer: 373 ps of slew, 249 ps of delay at SS and a
+# setup miss of 13.6 ps (runs/005). At its loads it drives a short stub, and the
+# long wire stays with the stronger driver before it.
+proc move_hold_buffers_to_loads {before} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        if {![regexp {^(BUF|HB|DLY)} [[$inst getMaster] getName]]} continue
+        set output [[$inst getFirstOutput] getNet]
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        if {$count == 0} continue
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        lassign [$inst getLocation] old_x old_y
+        if {abs($x - $old_x) + abs($y - $old_y) < 5 * $dbu} continue
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "eco: $moved hold cells moved to their loads"
+}
+
 # Repair on extracted parasitics, then reroute only the nets whose pins were
 # added, resized or moved. The round runs when ECO_REPAIR is 1, which the
 # Makefile sets.
@@ -137,6 +172,7 @@ if {$failing && $repair_round} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 15
     set_dont_use [get_lib_cells $hold_cells]
     name_hold_buffers $before_hold
+    move_hold_buffers_to_loads $before_hold
 
     # Lock the cells that kept their master, so that legalising moves only new
     # and resized ones.
