@@ -15,7 +15,8 @@ across the cut, and then halved along the longer side until a region holds at mo
 160 registers within 100 um (width plus height); a region of fewer than 80
 registers is divided only at a macro. Each
 copy takes the gate's clock, enable and test enable, and stands at the centroid of
-its region's registers. The gate that fed 546 registers over 350 um set the latest
+its region's registers. On the current layout the 27 stage gates below the unit
+gates become 63; the largest region holds 154 registers and the smallest one. The gate that fed 546 registers over 350 um set the latest
 arrival of the first routed layout; a region that wrapped around a sampler macro set
 it on the next one (runs/005).
 
@@ -34,16 +35,17 @@ Figures
 -------
 
 The figures below are from the project's clock check (``make check-clock-tree``)
-on the routed database of RTL commit f70a121 and flow commit ddeafa4 (runs/004),
-in the ``func`` mode at the slow corner with extracted parasitics. Insertion delay
-is the latest arrival at a sink, and skew is the spread of arrivals over the group.
-The file below is copied from the check's output.
+on the routed database of RTL commit f70a121 and flow commit c77fe78 (build/flow_v5b,
+runs/005), after the ECO round, in the ``func`` mode at the slow corner with
+extracted parasitics. Insertion delay is the latest arrival at a sink, and skew is
+the spread of arrivals over the group. The file below is copied from the check's
+output.
 
-The tree misses both limits: 414.5 ps of insertion against 350 ps, and 136.2 ps of
-skew against 80 ps. Most of the spread is among the flops (316 to 415 ps), whose
-routed clock wires added delay that the placement estimate did not show. The macro
-groups arrive early, as intended, 278 to 357 ps. The stage gate that clocks 546 flops
-spread over the whole band is the largest single source of late arrivals, and
-cloning it by region is the next step.
+Both limits are met: 345.9 ps of insertion against 350 ps, and 73.5 ps of skew
+against 80 ps over flops and macro clock pins. The flops span 274.8 to 345.9 ps.
+The latest are the input-stage registers on the free clock and the registers on the
+root, which the tree builder delays to match the gated branches. The tag macros
+arrive earliest (272.5 ps), as intended for hold on their inputs. The insertion
+delay keeps only 4 ps from its limit.
 
 .. include:: clock_figures.rst

@@ -11,28 +11,28 @@
      - Skew (ps)
    * - tag macros
      - 14
-     - 278.4
-     - 310.2
-     - 31.8
+     - 272.5
+     - 308.9
+     - 36.4
    * - weight tables
      - 12
-     - 295.1
-     - 310.0
-     - 15.0
+     - 303.0
+     - 336.5
+     - 33.5
    * - sampler macros
      - 3
-     - 295.3
-     - 356.8
-     - 61.5
+     - 284.5
+     - 303.4
+     - 18.9
    * - flip-flops
      - 4807
-     - 316.0
-     - 414.5
-     - 98.5
+     - 274.8
+     - 345.9
+     - 71.1
    * - all sinks
      - 4836
-     - 278.4
-     - 414.5
-     - 136.2
+     - 272.5
+     - 345.9
+     - 73.5
 
 4763 of 4807 flip-flops (99.1%) take their clock through at least one clock gate.

@@ -108,5 +108,45 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 4,474 cells
      - 004
 
+   * - clock tree with stage gates cloned by region (v3)
+     - f70a121, flow of 0fa0c9b without the macro division (not committed)
+     - routed and extracted, no ECO
+     - +35.5 (flow)
+     - 0
+     - -4.9 (flow, fast)
+     - 0
+     - 0 routing violations
+     - 4,537 cells
+     - 005
+   * - regions divided at macros (v4)
+     - f70a121, 0fa0c9b
+     - routed and extracted, no ECO
+     - +19.4 (flow)
+     - 0
+     - -29.3 (flow, fast)
+     - 0
+     - 0 routing violations
+     - 4,509 cells
+     - 005
+   * - macro clock floor, slew repair after the tree, ECO round (v5)
+     - f70a121, 9418d6a
+     - GDS, whole sign-off
+     - -13.6 (sign-off)
+     - -18.9 (sign-off)
+     - +5.8 (sign-off)
+     - 0
+     - 0 routing violations, deck passed on 233 windows
+     - 4,554 cells
+     - 005
+   * - ECO round with hold cells at their loads (v5b)
+     - f70a121, c77fe78
+     - GDS, whole sign-off
+     - -3.0 (sign-off)
+     - -5.3 (sign-off)
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0 routing violations, deck passed on 233 windows
+     - 4,554 cells
+     - 005
 RTL freeze is declared at commit f70a121, after the clock-tree run of record 003.
 An RTL change after it needs a reason from a report, a review or a failing test.
