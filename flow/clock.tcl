@@ -160,6 +160,25 @@ proc clone_gate_by_region {gate} {
     return $copies
 }
 
+# Centroid {x y} of a net's input pins, or {} when none is placed.
+proc load_centroid {net} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 proc sta_pin {inst_name pin_name} {
     return [sta::find_pin "$inst_name/$pin_name"]
 }

@@ -51,18 +51,8 @@ puts "cts: [llength $stage_gates] stage gates after cloning"
 
 # Put each stage gate at the centroid of its registers.
 foreach inst $stage_gates {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} continue
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-    }
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    lassign [load_centroid [[$inst findITerm GCLK] getNet]] x y
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
 detailed_placement

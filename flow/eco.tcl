@@ -119,21 +119,9 @@ proc move_hold_buffers_to_loads {before} {
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]]} continue
         if {![regexp {^(BUF|HB|DLY)} [[$inst getMaster] getName]]} continue
-        set output [[$inst getFirstOutput] getNet]
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach iterm [$output getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} continue
-            incr sum_x $x
-            incr sum_y $y
-            incr count
-        }
-        if {$count == 0} continue
-        set x [expr {$sum_x / $count}]
-        set y [expr {$sum_y / $count}]
+        set centroid [load_centroid [[$inst getFirstOutput] getNet]]
+        if {$centroid eq {}} continue
+        lassign $centroid x y
         lassign [$inst getLocation] old_x old_y
         if {abs($x - $old_x) + abs($y - $old_y) < 5 * $dbu} continue
         $inst setLocation $x $y
