@@ -11,7 +11,8 @@ standard cells and 23 SRAM macros.
 
 The picture is the routed and filled layout of RTL commit f70a121 and flow commit
 c77fe78 (build/flow_v5b in runs/005; macros in red, logic in blue, fill and taps in
-grey), drawn by `scripts/layout_picture.py`.
+grey), drawn by `scripts/layout_picture.py`. The flow after c77fe78 differs only in
+a procedure shared by two stages, which gives the same gate positions on that layout.
 
 ## Status
 
