@@ -142,12 +142,11 @@ if {$failing && $repair_round} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
-    # The global router keeps no state in the database. In a fresh session its
-    # incremental mode found no nets to route, so new nets got no guides and
-    # detailed routing crashed; a full global route ahead of it made detailed
-    # routing rework the whole block (267,150 violations at 20%, runs/005).
-    # The round therefore leaves the router out: untouched nets keep their
-    # guides and wires, and each touched net gets guides over its pins' box.
+    # The global router keeps no state in the database, and in a fresh session
+    # its incremental mode routed no nets; the round then stopped in detailed
+    # routing (runs/005). The round therefore leaves the router out: untouched
+    # nets keep their guides and wires, and each touched net gets guides over
+    # its pins' box.
     remove_fillers
 
     # Free scan_en for slew and capacitance, as at placement.
@@ -203,6 +202,8 @@ if {$failing && $repair_round} {
     # then stops (DRT-1231, on a scan input next to a hold buffer). The wires of
     # nets on cells that abut a changed cell are rerouted too, within their own
     # guides; on a second stop the reach widens and takes clock nets as well.
+    # No run has stopped with the first reach yet, so that second attempt has
+    # not been exercised.
     set attempt 0
     foreach {reach clocks} {1.0 0 5.0 1} {
         incr attempt

@@ -97,8 +97,10 @@ Each attempt on the filled layout of run 004 (build/flow_v2) and its result:
    * - Attempt
      - Result
    * - incremental global route in the round's own session, as in run 004
-     - ``GRT-0014 Routed nets: 0``; the new nets got no guides and detailed routing
-       stopped with a segmentation fault
+     - detailed routing stopped with a segmentation fault (its log was lost with
+       the buffered output); a trial of the same incremental route with one wire
+       removed printed ``GRT-0014 Routed nets: 0``, so the new nets most likely
+       had no guides
    * - a full global route first, then the incremental one
      - ``Completing 20% with 267150 violations.``
    * - the same, with every untouched net's guides put back before routing
@@ -119,6 +121,8 @@ pass:
 
 so the wires of nets on cells within 1 um of a changed cell are rerouted as well,
 within their own guides, and a second stop widens that to 5 um with clock nets.
+Neither run below stopped with the first reach, so the second attempt has not been
+exercised, and whether the stop can be caught in Tcl is not yet known.
 
 On v5 (flow commit 9418d6a) the round then ran to the end. Its lines:
 
