@@ -28,7 +28,9 @@ Hold passes at every corner, and slew, the clock pins' edges, routing, DRC, LVS,
 drop and the rest pass. The miss is in `signoff/pending`; the next step is hold
 repair in the ECO round with a setup margin, since the flow's own timer read this
 path 18 ps better than sign-off. All of the project's own checks pass on the same
-layout, the clock tree's insertion delay with 4 ps to spare.
+layout, the clock tree's insertion delay with 4 ps to spare. The ECO round's second
+routing attempt, for a stop on a pin without access, has not been exercised by any
+run (runs/005).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
