@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size, held at twice the estimate of 48,000 cells
-cells = 96000
+# planned size: the first estimate of 48,000 cells was corrected to the
+# synthesised 24,881 cells at 14 ways, the top of the sizing range, and is
+# held at twice that
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -91,3 +93,10 @@ max = 6
 [[goal]]
 figure = "bench_max_response_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: core from a starting utilization of 53%,
+# about 1.6 times as wide as tall, 111,563 um2 of die
+[[goal]]
+figure = "die_area_um2"
+min = 111000
+max = 112100
