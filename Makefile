@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/llc_tag.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include flow/views.mk
 include model/model.mk
 include scripts/checks.mk
 
