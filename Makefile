@@ -24,11 +24,18 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
-# floorplan and scan targets, and the check seen to fail on a bad settings file
+# floorplan and scan targets, and the check seen to fail on bad settings
+FLOORPLAN_CASES = floorplan_bank_west:"FAIL pin bank_cmd" floorplan_outline_moved:"FAIL die is" floorplan_pin_moved:"FAIL pin req_valid is at"
+
 floorplan-check: place
 	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
-	! FLOORPLAN_SETTINGS=tests/cases/floorplan_bank_west.tcl openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > build/flow/floorplan_bad_case.log 2>&1
-	grep -q "FAIL pin bank_cmd" build/flow/floorplan_bad_case.log
+	@for case in $(FLOORPLAN_CASES); do \
+		name=$${case%%:*}; expected=$${case#*:}; log=$(FLOW_BUILD)/floorplan_$$name.log; \
+		echo "floorplan check on tests/cases/$$name.tcl"; \
+		if FLOORPLAN_SETTINGS=tests/cases/$$name.tcl openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $$log 2>&1; then \
+			echo "floorplan check passed tests/cases/$$name.tcl"; exit 1; fi; \
+		grep -q "$$expected" $$log || { echo "floorplan check on $$name failed without '$$expected'"; exit 1; }; \
+	done
 
 ci: function early floorplan-check
 

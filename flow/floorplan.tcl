@@ -29,7 +29,7 @@ proc master_size {master_name} {
     return [list [um [$master getWidth]] [um [$master getHeight]]]
 }
 
-# size the core from macro and cell area after scan
+# fixed outline, with the start utilization for the record
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -41,20 +41,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($macro_area + $cell_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area / $core_aspect)}] 0.27]
-set core_width [snap [expr {$core_height * $core_aspect}] 0.216]
-puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.2f x %.2f um" \
-    $macro_area $cell_area $core_width $core_height]
+lassign $core_area x0 y0 x1 y1
+set core_width [expr {$x1 - $x0}]
+set core_height [expr {$y1 - $y0}]
+puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.2f x %.2f um, %.2f%% used" \
+    $macro_area $cell_area $core_width $core_height [expr {100 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
 
-# outline
-set x0 $core_margin
-set y0 $core_margin
-set x1 [expr {$x0 + $core_width}]
-set y1 [expr {$y0 + $core_height}]
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]] \
-    -core_area [list $x0 $y0 $x1 $y1]
+initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
 source $platform_dir/openRoad/make_tracks.tcl
 suppress_message PPL 70
 
@@ -91,25 +84,12 @@ for {set way 0} {$way < $ways} {incr way 2} {
     }
 }
 
-# south pin groups, mesh stop at the centre and test to its east
-proc ports_matching {patterns} {
-    set found {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend found [$bterm getName]
-                break
-            }
-        }
-    }
-    return [lsort -dictionary $found]
-}
-set mesh_ports [ports_matching {req_* rsp_*}]
-set test_ports [ports_matching {clk rst_n scan_*}]
+# request pin span, which the weight tables stand west of
+set port_names [lmap bterm [$block getBTerms] {$bterm getName}]
+set mesh_count [llength [lsearch -all -regexp $port_names {^(req|rsp)_}]]
 set centre [expr {($x0 + $x1) / 2}]
-set mesh_start [expr {$centre - [llength $mesh_ports] * $pin_pitch / 2}]
-set mesh_end [expr {$centre + [llength $mesh_ports] * $pin_pitch / 2}]
-set test_start [expr {$mesh_end + 2.0}]
+set mesh_start [expr {$centre - $mesh_count * $pin_pitch / 2}]
+set mesh_end [expr {$centre + $mesh_count * $pin_pitch / 2}]
 
 # weight tables, west of the request pins in facing pairs
 # MY and R0 face the pins of a pair across its channel with clock and address
@@ -155,30 +135,27 @@ foreach box $channel_boxes {
     $blockage setSoft
 }
 
-# pins on their edges, in bus order on every eighth track
-proc place_edge_pins {ports edge layer start} {
-    global pin_pitch x1 y1 core_margin
-    set die_right [expr {$x1 + $core_margin}]
-    set position $start
-    foreach port $ports {
-        switch $edge {
-            south { place_pin -pin_name $port -layer $layer -location [list $position 0] -pin_size {0.024 0.3} -force_to_die_boundary }
-            west { place_pin -pin_name $port -layer $layer -location [list 0 $position] -pin_size {0.3 0.024} -force_to_die_boundary }
-            east { place_pin -pin_name $port -layer $layer -location [list $die_right $position] -pin_size {0.3 0.024} -force_to_die_boundary }
-        }
-        set position [expr {$position + $pin_pitch}]
+# pins at the positions of the fixed table
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+        incr signal_ports
     }
 }
-place_edge_pins $mesh_ports south $pin_layer_vertical [expr {[snap $mesh_start 0.048] + 0.012}]
-place_edge_pins $test_ports south $pin_layer_vertical [expr {[snap $test_start 0.048] + 0.012}]
-
-set miss_ports [ports_matching {fill_* victim_*}]
-set miss_start [expr {($y0 + $band_top - [llength $miss_ports] * $pin_pitch) / 2}]
-place_edge_pins $miss_ports west $pin_layer_horizontal [expr {[snap $miss_start 0.048] + 0.012}]
-
-set bank_ports [ports_matching {bank_cmd*}]
-set bank_start [expr {($y0 + $sampler_height + $band_top - [llength $bank_ports] * $pin_pitch) / 2}]
-place_edge_pins $bank_ports east $pin_layer_horizontal [expr {[snap $bank_start 0.048] + 0.012}]
+set placed 0
+set file [open $pin_table]
+foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line \t] port layer left bottom right top
+    place_pin -pin_name $port -layer $layer -force_to_die_boundary \
+        -location [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]] \
+        -pin_size [list [expr {$right - $left}] [expr {$top - $bottom}]]
+    incr placed
+}
+close $file
+if {$placed != $signal_ports} {
+    error "floorplan: $pin_table places $placed pins of $signal_ports ports"
+}
 
 # rows, end caps and taps
 # Rows stop a halo short of each macro, which keeps cells out. Instance halos are

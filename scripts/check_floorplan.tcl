@@ -58,6 +58,45 @@ proc overlaps {a b} {
     return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+# outline and pins at their fixed values
+puts "checking the outline"
+foreach {name box planned} [list die [$block getDieArea] $die_area core [$block getCoreArea] $core_area] {
+    set measured [lmap value [corners $box] {format %.3f [um $value]}]
+    puts "  $name $measured"
+    foreach value $measured expected $planned {
+        if {abs($value - $expected) > 0.0005} {
+            fault "$name is $measured, fixed at $planned"
+            break
+        }
+    }
+}
+puts "checking pins against $pin_table"
+set file [open $pin_table]
+set listed 0
+foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line \t] port layer left bottom right top
+    incr listed
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        fault "pin $port is not placed"
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set measured [lmap value [corners $box] {format %.3f [um $value]}]
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} {
+        fault "pin $port is not on $layer"
+    }
+    foreach value $measured expected [list $left $bottom $right $top] {
+        if {abs($value - $expected) > 0.0005} {
+            fault "pin $port is at $measured, fixed at $left $bottom $right $top"
+            break
+        }
+    }
+}
+close $file
+puts "  $listed pins listed"
+
 # utilization at the start, taps and end caps aside
 puts "checking utilization at the start"
 set start_db [odb::dbDatabase_create]
