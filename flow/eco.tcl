@@ -73,9 +73,8 @@ proc add_pin_box_guides {net} {
     }
 }
 
-# Signal nets on cells within reach (um) of a changed cell, clock nets too if
-# clocks is 1.
-proc neighbour_nets {changed reach clocks} {
+# Signal nets other than clocks on cells within reach (um) of a changed cell
+proc neighbour_nets {changed reach} {
     set block [ord::get_db_block]
     set margin [expr {round($reach * [$block getDbUnitsPerMicron])}]
     set boxes {}
@@ -98,7 +97,7 @@ proc neighbour_nets {changed reach clocks} {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net isSpecial]} continue
-                if {!$clocks && [$net getSigType] eq "CLOCK"} continue
+                if {[$net getSigType] eq "CLOCK"} continue
                 dict set nets [$net getName] $net
             }
             break
@@ -153,10 +152,10 @@ if {$failing && $repair_round} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 15 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     set before_hold [instance_names]
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 15
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 15
     set_dont_use [get_lib_cells $hold_cells]
     name_hold_buffers $before_hold
     move_hold_buffers_to_loads $before_hold
@@ -200,32 +199,20 @@ if {$failing && $repair_round} {
 
     # A pin beside a changed cell can lose its access point, and detailed routing
     # then stops (DRT-1231, on a scan input next to a hold buffer). The wires of
-    # nets on cells that abut a changed cell are rerouted too, within their own
-    # guides; on a second stop the reach widens and takes clock nets as well.
-    # No run has stopped with the first reach yet, so that second attempt has
-    # not been exercised.
-    set attempt 0
-    foreach {reach clocks} {1.0 0 5.0 1} {
-        incr attempt
-        set near [neighbour_nets $changed $reach $clocks]
-        set cleared 0
-        dict for {name net} $near {
-            if {[dict exists $touched $name]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr cleared
-            }
-        }
-        puts "eco: attempt $attempt, wires of $cleared nets within $reach um of a changed cell cleared"
-        if {![catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-            break
-        }
-        puts "eco: detailed routing stopped: $message"
-        if {$attempt == 2} {
-            error "eco: detailed routing stopped twice"
+    # nets on cells within 1 um of a changed cell are rerouted too, within their
+    # own guides.
+    set near [neighbour_nets $changed 1.0]
+    set cleared 0
+    dict for {name net} $near {
+        if {[dict exists $touched $name]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
         }
     }
+    puts "eco: wires of $cleared nets within 1 um of a changed cell cleared"
+    detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
     filler_placement $filler_cells
     global_connect
     check_placement -verbose

@@ -29,8 +29,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# Read the constraints once parasitics exist, since port budgets follow the
-# clock tree's mean arrival.
+# parasitics by kind
 proc load_parasitics {kind} {
     switch $kind {
         placement { estimate_parasitics -placement }
@@ -47,16 +46,17 @@ proc load_parasitics {kind} {
         }
     }
 }
-if {$stage_parasitics eq "global_routing"} {
-    estimate_parasitics -placement
-} elseif {$stage_parasitics ni {spef extract}} {
-    load_parasitics $stage_parasitics
-}
+
+# Read the constraints between two loads of the parasitics. Port budgets count
+# from the register at the mean clock arrival, which was picked without wires
+# when the constraints came first (18 ps of setup hidden, runs/006), and a load
+# that the constraints set is timed wrongly until the parasitics are read again.
+# Global routing starts from placement estimates.
 set ::clock_tree_built 1
+set first_load [dict get {placement placement global_routing placement spef spef extract extract none none} $stage_parasitics]
+load_parasitics $first_load
 read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
-if {$stage_parasitics ne "global_routing"} {
-    load_parasitics $stage_parasitics
-}
+load_parasitics [expr {$first_load eq "extract" ? "spef" : $first_load}]
 
 # Report setup and hold at each corner.
 proc report_corners {stage} {
