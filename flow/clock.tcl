@@ -77,8 +77,9 @@ proc macro_between {sinks} {
 # Split sinks {iterm x y} into regions: first at any macro that stands
 # between them, since a tree wire around a macro was the latest branch, then
 # by halving the longer side at the median until each region is small enough.
-proc split_region {sinks span_limit count_limit min_count} {
-    set cut [macro_between $sinks]
+# at_macros 0 leaves the macros out.
+proc split_region {sinks span_limit count_limit min_count {at_macros 1}} {
+    set cut [expr {$at_macros ? [macro_between $sinks] : {}}]
     if {$cut ne {}} {
         lassign $cut axis position
         set before {}
@@ -110,8 +111,8 @@ proc split_region {sinks span_limit count_limit min_count} {
     set sorted [lsort -integer -index $axis $sinks]
     set half [expr {$count / 2}]
     return [concat \
-        [split_region [lrange $sorted 0 [expr {$half - 1}]] $span_limit $count_limit $min_count] \
-        [split_region [lrange $sorted $half end] $span_limit $count_limit $min_count]]
+        [split_region [lrange $sorted 0 [expr {$half - 1}]] $span_limit $count_limit $min_count $at_macros] \
+        [split_region [lrange $sorted $half end] $span_limit $count_limit $min_count $at_macros]]
 }
 
 # Clone a stage gate once for each region of its registers beyond the first.
@@ -158,6 +159,94 @@ proc clone_gate_by_region {gate} {
     puts [format "cts: %s split into %d regions of %s registers" [$gate getName] [llength $regions] \
         [join [lmap region $regions {llength $region}] ", "]]
     return $copies
+}
+
+# scan enable tree to the clock gates: at most this many pins a buffer, within
+# this half-perimeter (um) at the leaves, twice that a level up
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 6
+set scan_enable_span 80.0
+
+# Feed the gates' test enables from a tree of their own, built from the leaves
+# up with a buffer at the centre of each region, and its root on the net of the
+# scan_en port buffer. Left to repair, the copies hung on far buffers of the
+# register scan enable, and one test enable had 294 ps of slew (runs/005).
+proc build_scan_enable_tree {gates} {
+    global scan_enable_buffer scan_enable_fanout scan_enable_span
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $scan_enable_buffer]
+    set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+    if {[llength $port_loads] != 1} {
+        error "cts: scan_en has [llength $port_loads] loads, not its port buffer alone"
+    }
+    set source [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+
+    set sinks {}
+    set old_nets {}
+    foreach gate $gates {
+        set iterm [$gate findITerm SE]
+        lassign [$iterm getAvgXY] found x y
+        dict set old_nets [[$iterm getNet] getName] 1
+        $iterm disconnect
+        lappend sinks [list $iterm $x $y]
+    }
+
+    # Remove the repair buffers that fed only test enables.
+    set removed 0
+    set queue [dict keys $old_nets]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue name]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 0} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set inst [$driver getInst]
+        lappend queue [[[$inst findITerm A] getNet] getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    puts "cts: $removed buffers that fed only test enables removed"
+    set level 0
+    set buffers 0
+    while {[llength $sinks] > 1} {
+        incr level
+        set next {}
+        set index 0
+        set span [expr {$scan_enable_span * 2 ** ($level - 1)}]
+        foreach region [split_region $sinks $span $scan_enable_fanout 1 0] {
+            set sum_x 0
+            set sum_y 0
+            foreach sink $region {
+                incr sum_x [lindex $sink 1]
+                incr sum_y [lindex $sink 2]
+            }
+            set x [expr {$sum_x / [llength $region]}]
+            set y [expr {$sum_y / [llength $region]}]
+            set name scan_enable_${level}_$index
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm Y] connect $net
+            foreach sink $region {
+                [lindex $sink 0] connect $net
+            }
+            lappend next [list [$buffer findITerm A] $x $y]
+            incr index
+            incr buffers
+        }
+        set sinks $next
+    }
+    [lindex $sinks 0 0] connect $source
+    puts "cts: scan enable tree of $buffers buffers in $level levels to [llength $gates] gates"
 }
 
 # Centroid {x y} of a net's input pins, or {} when none is placed.
@@ -451,6 +540,93 @@ proc attach_macro_clocks {macro_clocks margin} {
 }
 
 # Late arrival at the slow corner over flops and macro clock pins, by group.
+# Clock sinks below a net, through buffers and gates: {pin arrival} of each
+# flip-flop and macro clock pin.
+proc sinks_below {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![string match ICG* [$master getName]] && ([$master isSequential] || [$master isBlock])} {
+                set arrival [late_arrival [sta_pin [$inst getName] [[$iterm getMTerm] getName]]]
+                if {$arrival ne ""} {
+                    lappend found [list "[$inst getName]/[[$iterm getMTerm] getName]" $arrival]
+                }
+                continue
+            }
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Take delay buffers out of the branch of the latest sink, lowest first, while
+# the branch stays no earlier than the earliest sink elsewhere. The builder
+# balances each gate's branch against the deepest one, and the input-stage
+# gate ended 9 delay buffers down at 345.9 ps, the latest arrival (runs/005).
+proc trim_delay_chains {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {1} {
+        set all [sinks_below [$block findNet clk]]
+        set latest [lindex [lsort -real -decreasing -index 1 $all] 0]
+        set earliest [lindex [lsort -real -index 1 $all] 0 1]
+        lassign [split [lindex $latest 0] /] inst_name pin_name
+        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        set candidate ""
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            set driver [[$net getFirstOutput] getInst]
+            if {[string match delaybuf_* [$driver getName]]} {
+                set candidate $driver
+                break
+            }
+            set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
+            set net [$input getNet]
+        }
+        if {$candidate eq ""} break
+
+        set input_net [[$candidate findITerm A] getNet]
+        set output_net [[$candidate findITerm Y] getNet]
+        set delay [expr {[late_arrival [sta_pin [$candidate getName] Y]] - [late_arrival [sta_pin [$candidate getName] A]]}]
+        set branch [sinks_below $output_net]
+        set in_branch {}
+        foreach sink $branch {
+            dict set in_branch [lindex $sink 0] 1
+        }
+        set others {}
+        foreach sink $all {
+            if {![dict exists $in_branch [lindex $sink 0]]} {
+                lappend others [lindex $sink 1]
+            }
+        }
+        set branch_low [tcl::mathfunc::min {*}[lmap sink $branch {lindex $sink 1}]]
+        set others_low [tcl::mathfunc::min {*}$others]
+        set others_high [tcl::mathfunc::max {*}$others]
+        if {$branch_low - $delay < $others_low || [lindex $latest 1] <= $others_high} break
+
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+        }
+        puts [format "cts: %s removed, %.1f ps, from the branch of %s at %.1f ps" [$candidate getName] $delay \
+            [lindex $latest 0] [lindex $latest 1]]
+        odb::dbInst_destroy $candidate
+        odb::dbNet_destroy $output_net
+        estimate_parasitics -placement
+        incr removed
+    }
+    puts "cts: $removed delay buffers removed"
+}
+
 proc report_clock_arrivals {} {
     report_worst_slack -max
     set groups {}
@@ -539,4 +715,9 @@ proc report_hold_buffers {} {
 set route_adjustment 0.3
 set route_setup_margin 10.0
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO round margins, in ps. Hold repair may not take setup below the setup
+# margin. The flow's timer and sign-off agree within 0.2 ps on one database
+# (runs/006), so the margin covers the nets that the round reroutes.
 set eco_hold_margin 5.0
+set eco_setup_margin 10.0

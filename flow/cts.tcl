@@ -55,6 +55,7 @@ foreach inst $stage_gates {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
+build_scan_enable_tree [concat $unit_gates $stage_gates]
 detailed_placement
 
 # Fix the gates, or the tree builder moves them.
@@ -88,6 +89,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -distance_between_buffers $clock_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+trim_delay_chains
 
 # Hang each macro clock pin on its unit gate's tree, at the buffer output that
 # arrives closest to, and no later than, the earliest register that launches the
