@@ -325,11 +325,15 @@ ended in ``BENCH FAIL`` with the message given.
 Mutants
 -------
 
-The last mutant run (``signoff run signoff/llc_tag.toml -j 8 --only mutants``,
-with the twelve runs above) caught 28 of 30 mutants drawn over all modules (bar
-26) and 18 of 20 in control logic (bar 14). Two more were set aside by the
-command's rules and one was proved equivalent. Six survivors of earlier runs were
-answered with the stimulus named in the run table:
+The mutants check of ``signoff`` draws 30 mutants over all modules and 20 more in
+control logic, and repeats the twelve runs above on each. A mutant is caught when
+a run fails or hangs. The bars are 26 of 30 and 14 of 20.
+
+The latest run (``signoff run signoff/llc_tag.toml -j 4 --only
+bench,coverage,mutants --out build/tb_mut/signoff``) caught 28 of 30 mutants over
+all modules and 18 of 20 in control logic, and passed. It drew the same mutants as
+the run before it and gave each the same verdict. Six survivors of earlier runs
+were answered with the stimulus named below:
 
 .. list-table::
    :header-rows: 1
@@ -351,42 +355,160 @@ answered with the stimulus named in the run table:
      - ``forward``, the five ageing patterns
 
 The last mutant caught earlier only by chance in random traffic, and was lost when
-the stimulus changed. The four survivors below are not reached by any test, for the
-reasons given.
+the stimulus changed.
+
+Mutants not caught
+~~~~~~~~~~~~~~~~~~
+
+The seven mutants below were not caught in the latest run. By the arguments
+given, each of the four survivors changes internal state but no output in any
+cycle, and the runs described after the table found no output that they change.
+No test was added for them. They are not proved equivalent, because the command's
+own proof of them was left undecided. The numbers are those of
+``mutants/mutants.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 8 40 10 20
+
+   * - No.
+     - Mutant
+     - Verdict
+     - Why it is not caught
+     - Test
+     - Run that showed it
+   * - 8
+     - The trainer's read and write flags are not cleared by reset
+       (rtl/trainer.sv, line 18).
+     - survived
+     - A training in flight when reset arrives still reads its weight row and
+       writes it back within two edges. The write falls in the reset or in the
+       clearing sweep. The sweep has the write port first and writes every weight
+       row 32 times before the first request is accepted, so no prediction can
+       see the stray write. The unit clock enables already include reset and the
+       sweep.
+     - none, equivalent at the ports
+     - Bench on the mutant, 12 of 12 runs pass. Lockstep, no port difference,
+       151 stray weight writes during reset, no weight row different after any
+       of 375 sweeps.
+   * - 9
+     - PC bit 0 inverted in the table 4 index (rtl/feature_hash.sv, line 11).
+     - survived
+     - The index drives the prediction read, the slot select, the forwarding
+       compare and the sampler, which keeps it for training. All of them see the
+       same inverted bit, so table 4 holds its weights with neighbouring slots
+       swapped. Every sum is unchanged, and so is the aliasing of PCs, because
+       inverting a bit maps indices one to one. The sweep writes every slot to
+       zero, so the swap is invisible from the start.
+     - none, equivalent at the ports
+     - Bench on the mutant, 12 of 12 runs pass. Lockstep, no port difference,
+       up to 126 of 128 rows of table 4 different, each one exactly the RTL's row
+       with slots swapped in pairs.
+   * - 92
+     - ``s3_tag_valid`` stuck at 1 (rtl/tag_select.sv, line 76).
+     - survived
+     - The S4 entry and write registers are then loaded in every cycle that the
+       tag clock runs. The extra loads come when S3 is empty, which reloads the
+       same values, or when S3 holds a CONFIG or a reserved opcode. S4 then holds
+       no tag operation, so the write registers, the forwarding to S2 and the
+       victim record all ignore the S4 entry registers until the next tag
+       operation loads them again. A reset clears them, and the write registers
+       behind them, before the first write of the sweep.
+     - none, equivalent at the ports
+     - Bench on the mutant, 12 of 12 runs pass. Lockstep, no port difference,
+       S4 registers different in 417,926 cycles, none of them with a tag
+       operation or a fill's victim record in S4.
+   * - 104
+     - The victim queue's pop count is reset to 1 instead of 0
+       (rtl/victim_queue.sv, line 93).
+     - survived
+     - The push, hold and pop sequence numbers are all the pop count plus an
+       offset, and the response queue compares them only for equality, modulo 8.
+       A start value of 1 moves every one of them by one, so every held response
+       is released at the same edge.
+     - none, equivalent at the ports
+     - Bench on the mutant, 12 of 12 runs pass. Lockstep, no port difference,
+       pop count and the wait sequence of every held response exactly one
+       higher, 13,990 held responses released.
+   * - 19
+     - ``scan_en`` stuck at 0 at the SE pin of the tag unit's clock gate
+       (rtl/clock_gate.sv, line 10).
+     - set aside
+     - It can show only while ``scan_en`` is high, and ``[[inserted]]`` in
+       signoff/llc_tag.toml holds ``scan_en`` at 0. The command sets such a
+       mutant aside without proof and draws another.
+     - not applicable
+     - latest run, note "set aside by rule, without proof, and redrawn: 19, 24.
+       Each changes only a RAM's idle pins, unused reads or order of words, or
+       scan mode"
+   * - 24
+     - Bit 4 of the tag macro address inverted (rtl/tag_writeback.sv, line 126).
+     - set aside
+     - One address bit of the tag macros is inverted at every access, so each
+       way holds its words in another order. The command sets aside such a
+       mutant on macros with a kit RAM's pin names, without proof, and draws
+       another.
+     - not applicable
+     - latest run, same note
+   * - 99
+     - ``capture`` stuck at 1 in a tag way (rtl/tag_way.sv, line 43).
+     - equivalent
+     - The command proved that no output changes and drew another mutant. The
+       capture registers are then loaded in every cycle, but only S2 of the
+       operation that read the macros uses them.
+     - not applicable
+     - latest run, proved equivalent
+
+The survivors were checked in two ways, both in scratch folders outside the
+repository. You can repeat any mutant run with the ``.cmd`` file beside its log in
+``mutants/runs/``.
+
+First, the bench was compiled against the command's mutant netlist
+(``mutants/mutated.v``) with the command's own Verilator line, and the twelve
+runs were repeated with ``+signoff_mutant=N`` and the command's other plusargs.
+All 48 runs of mutants 8, 9, 92 and 104 ended in ``BENCH PASS``. The same
+twelve runs with mutant 3 (a bit of the pop count inverted, which the check
+catches) all ended in ``BENCH FAIL``.
+
+Second, a lockstep simulation ran three copies of the block side by side: the
+RTL, the command's mutant netlist, and a copy of rtl/ with the same change made
+by hand, which keeps the internal names. Every output of the two mutants was
+compared with the RTL in every cycle from the end of the first sweep, valid or
+not. The stimulus is random and ignores the mesh stop's duties. It sends
+requests of every opcode, CONFIG writes and fills, mostly to three sets of which
+two are sampled. Both receivers stall for long stretches, and a reset of 1 to 8
+cycles comes about every 16,000 cycles, nearly always while a training is in
+flight.
+The simulation reaches inside the design to measure the internal differences, so
+it is not part of the testbench. Each mutant was run with seeds 1, 2 and 3 for
+2,000,000 cycles each, from a start of zeros.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - Draw
-     - Reason
-   * - reset of the trainer's read and write flags removed (rtl/trainer.sv)
-     - all
-     - A training left pending at reset can write only during the reset or the
-       first cycles of the clearing sweep. The sweep has the write port first and
-       writes every weight row many times before the first request is accepted,
-       so no prediction can see the stray write.
-   * - table 4 feature index bit 0 inverted (rtl/feature_hash.sv)
-     - all
-     - Training and prediction take the index from the same hash, so the mutant
-       only renames the weights of table 4. The sums at the ports are unchanged.
-   * - ``s3_tag_valid`` stuck at 1 (rtl/tag_select.sv)
-     - control
-     - The S4 entry registers are then also loaded when no tag operation is in S3,
-       that is, in a write slot or behind a CONFIG or a reserved opcode. No
-       operation reads those registers before the next tag operation loads them
-       again.
-   * - reset value of the victim queue's pop count (rtl/victim_queue.sv)
-     - control
-     - The pop count is used only in differences with sequence numbers that are
-       taken from it, so its start value does not change any hold.
+   * - Figure, over the three seeds
+     - Value
+   * - resets (while a training was in flight)
+     - 373 (371)
+   * - responses taken, victim records taken
+     - 530,338, 55,196
+   * - trainings, held responses released
+     - 123,668, 13,990
+   * - cycles with a CONFIG or reserved opcode in S3
+     - 118,443
+   * - output differences, mutants 8, 9, 92 and 104
+     - 0 in every run, for both the netlist and the hand copy
+   * - output differences, mutant 3 of the netlist with seed 1 over 200,000
+       cycles
+     - 189,759 cycles
 
 Coverage
 --------
 
-The last coverage run (``signoff run signoff/llc_tag.toml -j 8 --only coverage``)
-reached 100% of lines (578 of 578) and 99.5% of branches (211 of 212). The one
-branch not taken is the saturation of a count in ``config_regs``
+The latest coverage run (``signoff run signoff/llc_tag.toml -j 4 --only
+bench,coverage,mutants --out build/tb_mut/signoff``) reached 100% of lines (584 of
+584) and 99.5% of branches (212 of 213). The one branch not taken is the
+saturation of a count in ``config_regs``
 (``return sum[COUNT_W] ? '1 : sum[COUNT_W-1:0];``). It needs 65,535 skipped
 sampler accesses or counted tag errors, far longer than any run. It can be
 reached from the ports, so it is not excluded.
@@ -394,4 +516,7 @@ reached from the ports, so it is not excluded.
 Listed misses
 -------------
 
-None. All twelve runs pass against the RTL.
+All twelve runs pass against the RTL. Mutants 8, 9, 92 and 104 of the mutants
+check survive, as the command counts them. They are listed here as misses of
+the check, although neither the arguments nor the runs in the section on mutants
+found an output that they change.
