@@ -14,9 +14,9 @@ CHECKS_OPENROAD = cd $(CHECKS_ROOT) && set -o pipefail && timeout 3600 openroad 
 CHECKS_PYTHON = cd $(CHECKS_ROOT) && set -o pipefail && timeout 7200 python3
 
 OWN_CHECKS := check-utilization check-slvt-share check-hold-buffer-share check-clock-tree \
-	check-idle-power check-scan-shift check-xprop-reset
+	check-idle-power check-scan-shift check-xprop-reset check-integration
 OWN_CHECK_CASES := case-utilization case-slvt-share case-hold-buffer-share case-clock-tree \
-	case-idle-power case-scan-shift case-xprop-reset
+	case-idle-power case-scan-shift case-xprop-reset case-integration
 
 .PHONY: own-checks own-check-cases checks-netlist $(OWN_CHECKS) $(OWN_CHECK_CASES)
 
@@ -121,3 +121,33 @@ case-xprop-reset:
 	cd $(CHECKS_ROOT) && timeout 600 python3 scripts/check_xprop_reset.py --netlist tests/cases/xprop_unreset_valid.v \
 		--models $(CHECKS_BUILD)/cases/xprop_cells.v --folder $(CHECKS_BUILD)/cases/xprop_reset | tee $(CHECKS_CASE_LOG)
 	grep -qx 'xprop_reset: FAIL' $(CHECKS_CASE_LOG)
+
+# The hand-off views as an integrator reads them: abstract, slow and fast Liberty
+# (INTEGRATION_VIEWS, default build/views from make views; INTEGRATION_LEF,
+# INTEGRATION_SS_LIB and INTEGRATION_FF_LIB name single files).
+check-integration:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_OPENROAD) scripts/check_integration.tcl | tee $(CHECKS_BUILD)/integration.log
+
+# Its bad inputs: a slow Liberty written with an ideal clock, whose arcs leave out
+# the insertion delay; an abstract with bank_cmd_valid on the west edge; and the
+# slow Liberty given as the fast one. The other views are the committed ones in
+# views/ where there are, else those of build/views.
+INTEGRATION_CASE_VIEWS ?= $(if $(wildcard $(CHECKS_ROOT)/views/llc_tag.lef),$(CHECKS_ROOT)/views,$(CHECKS_ROOT)/build/views)
+INTEGRATION_CASE = cd $(CHECKS_ROOT) && env INTEGRATION_VIEWS=$(INTEGRATION_CASE_VIEWS) INTEGRATION_LEF= INTEGRATION_SS_LIB= \
+	INTEGRATION_FF_LIB= INTEGRATION_OUT=$(CHECKS_BUILD)/cases/integration
+
+case-integration:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	$(INTEGRATION_CASE) INTEGRATION_SS_LIB=tests/cases/integration_no_insertion_ss.lib \
+		$(CHECKS_CASE_OPENROAD) scripts/check_integration.tcl | tee $(CHECKS_BUILD)/cases/$@_insertion.log
+	grep -qx 'integration: FAIL' $(CHECKS_BUILD)/cases/$@_insertion.log
+	grep -q '^FAIL insertion SS: .* clock-to-output arcs' $(CHECKS_BUILD)/cases/$@_insertion.log
+	$(INTEGRATION_CASE) INTEGRATION_LEF=tests/cases/integration_bank_west.lef \
+		$(CHECKS_CASE_OPENROAD) scripts/check_integration.tcl | tee $(CHECKS_BUILD)/cases/$@_bank_west.log
+	grep -qx 'integration: FAIL' $(CHECKS_BUILD)/cases/$@_bank_west.log
+	grep -q '^FAIL edge bank_cmd_valid: on west' $(CHECKS_BUILD)/cases/$@_bank_west.log
+	$(INTEGRATION_CASE) INTEGRATION_FF_LIB=$(INTEGRATION_CASE_VIEWS)/llc_tag_ss.lib \
+		$(CHECKS_CASE_OPENROAD) scripts/check_integration.tcl | tee $(CHECKS_BUILD)/cases/$@_slow_fast.log
+	grep -qx 'integration: FAIL' $(CHECKS_BUILD)/cases/$@_slow_fast.log
+	grep -q '^FAIL corners: ' $(CHECKS_BUILD)/cases/$@_slow_fast.log
