@@ -39,7 +39,11 @@ floorplan-check: place
 
 ci: function early floorplan-check
 
-# whole sign-off from a clean checkout
+# whole sign-off from a clean checkout, then the own checks, which run even when
+# sign-off fails so that every result is there to read
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/llc_tag
-	$(MAKE) own-checks
+	$(MAKE) views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/llc_tag || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

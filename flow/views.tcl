@@ -58,6 +58,9 @@ proc read_mode {mode for_model} {
         close $file
     }
     read_sdc $sdc
+    # Read the parasitics again, because a load that the constraints set is timed
+    # wrongly until they are.
+    read_spef $::build/final.spef
     # The tree is built: every arc of the model counts from the clock port, so
     # clock-to-output includes the insertion delay and the input checks the
     # arrival at the capturing registers.
