@@ -119,6 +119,9 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(KLAYOUT_TECH)
 	set -o pipefail; cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=llc_tag -rd in_def=final.def \
 		-rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=final.gds \
 		-rd tech_file=$(KLAYOUT_TECH) -r $(ORFS_DIR)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
+	# Write the stream again without dates, so that a rebuild gives the same bytes.
+	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; layout.write(sys.argv[1], options)" $@
 
 final: $(FLOW_BUILD)/final.gds
 
