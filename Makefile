@@ -39,11 +39,14 @@ floorplan-check: place
 
 ci: function early floorplan-check
 
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
 # whole sign-off from a clean checkout, then the own checks, which run even when
 # sign-off fails so that every result is there to read
 signoff: final
 	$(MAKE) views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/llc_tag || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/llc_tag || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
