@@ -15,7 +15,8 @@ Sizes
 ``WAYS`` is 14. It may lie between 10 and 14 and was set from the cell count of the
 first synthesis, which gave 23,957 cells at 12 ways against about 48,000 planned
 (runs/001_trial_synthesis.rst). Each way adds about 1,000 cells, so 14 ways comes
-nearest.
+nearest. The planned size was then corrected to the synthesized count at 14 ways,
+24,881 cells (runs/005), and the cell limit is held at twice that, 50,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +178,13 @@ once per flop. While ``scan_en`` is high every macro enable is held low.
 Floorplan
 ---------
 
-The outline follows from the starting utilization of 53% and an aspect ratio of 1.6.
-The macros cover 53,772 um2 and the synthesized cells, with scan flops, 3,870 um2, so
-the core is 57,642 / 0.53 = 108,759 um2, or 417.3 x 260.8 um.
+The outline followed from the starting utilization of 53% and an aspect ratio of
+1.6. The macros cover 53,772 um2 and the synthesized cells, with scan flops, 3,870
+um2, so the core is 57,642 / 0.53 = 108,759 um2, or 417.3 x 260.8 um. On the
+netlist of RTL freeze this gave a core of 416.88 x 260.55 um on the placement grid
+and a die of 421.2 x 264.87 um (111,563 um2) with a margin of 2.16 um. Those
+dimensions and the pin positions of that floorplan are now fixed (flow/settings.tcl
+and flow/pins.tsv), so a netlist change moves neither the die nor a pin.
 
 The 14 tag macros stand in one row along the north edge as seven facing pairs. The
 kit's macros have all their pins on one long edge, so one macro of each pair is
