@@ -98,6 +98,7 @@ proc finish_lef {raw lef} {
         error "views: $raw has not one OBS section"
     }
     set file [open $lef w]
+    puts $file "# llc_tag abstract, written by flow/views.tcl (make views) from the routed layout"
     puts -nonewline $file $text
     close $file
 }
@@ -156,8 +157,13 @@ proc derate_checks {model lib} {
         }
         lappend lines $line
     }
+    set text [join $lines "\n"]
+    set note "llc_tag timing model, written by flow/views.tcl (make views) from the routed layout"
+    if {[regsub {\n(\s*)comment\s*:\s*"";} $text "\n\\1comment : \"$note\";" text] != 1} {
+        error "views: $model has no empty comment"
+    }
     set file [open $lib w]
-    puts -nonewline $file [join $lines "\n"]
+    puts -nonewline $file $text
     close $file
     puts [format "views: %d input checks of %d ports given the block's derates, the largest by %.1f ps" \
         $changed [dict size $checks] $largest]
