@@ -48,3 +48,21 @@ reason = "reserved bits of the victim record, 0 by the specification"
 what = "unread_input"
 names = ["req_flit[71]", "req_flit[72]", "req_flit[73]", "req_flit[74]", "req_flit[75]", "req_flit[76]", "req_flit[77]", "req_flit[78]", "req_flit[79]", "fill_data[51]", "fill_data[52]", "fill_data[53]", "fill_data[54]", "fill_data[55]", "fill_data[56]", "fill_data[57]", "fill_data[58]", "fill_data[59]", "fill_data[60]", "fill_data[61]", "fill_data[62]", "fill_data[63]"]
 reason = "the requesting core and the reserved bits of the flit, and the reserved bits of the fill, which the specification has the block ignore"
+
+# hand-off views committed in views/ (make views-commit), each against the one
+# that make views writes from the layout
+[[rebuilt]]
+committed = "views/llc_tag.lef"
+built = "build/views/llc_tag.lef"
+
+[[rebuilt]]
+committed = "views/llc_tag_ss.lib"
+built = "build/views/llc_tag_ss.lib"
+
+[[rebuilt]]
+committed = "views/llc_tag_tt.lib"
+built = "build/views/llc_tag_tt.lib"
+
+[[rebuilt]]
+committed = "views/llc_tag_ff.lib"
+built = "build/views/llc_tag_ff.lib"
