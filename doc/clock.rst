@@ -20,32 +20,41 @@ gates become 63; the largest region holds 154 registers and the smallest one. Th
 arrival of the first routed layout; a region that wrapped around a sampler macro set
 it on the next one (runs/005).
 
-The tree is built from SLVT buffers, with clock wires estimated on M5. The macro
-clock pins are taken off their nets before the tree is built and hung afterwards on
-their unit's register tree. Each group of macro clock pins is fed from the tree net
-whose arrival is closest to, and no later than, the earliest register that launches
-the macro's address, enables or write data, less 5 ps. This eases hold on the macro
-inputs, which the plan's review found to be the largest source of hold buffers. The
-target is raised where needed so that no macro group arrives more than 45 ps before
-the latest flop, because routing took the macro feeds further below their placement
-estimate than the register tree, and the skew limit counts macros and flops
-together. A group within 10 ps after its target is left as it is.
+The tree is built from SLVT buffers, with clock wires estimated on M5. The builder
+balances each gate's branch against the deepest one with delay buffers at the root.
+After the tree is built, delay buffers are taken out of the branch of the latest
+sink, lowest first, while that branch stays no earlier than the earliest sink
+elsewhere (``trim_delay_chains``). The macro clock pins are taken off their nets
+before the tree is built and hung afterwards on their unit's register tree. Each
+group of macro clock pins is fed from the tree net whose arrival is closest to, and
+no later than, the earliest register that launches the macro's address, enables or
+write data, less 5 ps. This eases hold on the macro inputs, which the plan's review
+found to be the largest source of hold buffers. The target is raised where needed
+so that no macro group arrives more than 45 ps before the latest flop, because
+routing took the macro feeds further below their placement estimate than the
+register tree, and the skew limit counts macros and flops together. A group within
+10 ps after its target is left as it is.
+
+The test enables of the 69 clock gates have a buffer tree of their own, built with
+the clock tree from the scan_en port buffer: 29 BUFx4 cells in 3 levels, at most six
+pins each, at the centre of their loads (``build_scan_enable_tree``).
 
 Figures
 -------
 
 The figures below are from the project's clock check (``make check-clock-tree``)
-on the routed database of RTL commit f70a121 and flow commit c77fe78 (build/flow_v5b,
-runs/005), after the ECO round, in the ``func`` mode at the slow corner with
-extracted parasitics. Insertion delay is the latest arrival at a sink, and skew is
-the spread of arrivals over the group. The file below is copied from the check's
-output.
+on the routed database of run 007 (RTL commit f70a121, flow commit 449111b, built
+from an empty folder), after the ECO round, in the ``func`` mode at the slow corner
+with extracted parasitics. Insertion delay is the latest arrival at a sink, and
+skew is the spread of arrivals over the group. The file below is copied from the
+check's output.
 
-Both limits are met: 345.9 ps of insertion against 350 ps, and 73.5 ps of skew
-against 80 ps over flops and macro clock pins. The flops span 274.8 to 345.9 ps.
-The latest are the input-stage registers on the free clock and the registers on the
-root, which the tree builder delays to match the gated branches. The tag macros
-arrive earliest (272.5 ps), as intended for hold on their inputs. The insertion
-delay keeps only 4 ps from its limit.
+Both limits are met: 336.8 ps of insertion against 350 ps, and 63.1 ps of skew
+against 80 ps over flops and macro clock pins. The flops span 273.7 to 336.8 ps,
+and the latest of them, a sampler region and the capture registers of way 10, end
+within 0.3 ps of each other. The tag macros arrive between 275.1 and 314.6 ps, the
+weight tables between 297.5 and 330.6 ps and the sampler macros between 282.7 and
+293.1 ps. 4,763 of 4,807 flip-flops (99.1%) take their clock through at least one
+clock gate.
 
 .. include:: clock_figures.rst

@@ -11,28 +11,28 @@
      - Skew (ps)
    * - tag macros
      - 14
-     - 272.5
-     - 308.9
-     - 36.4
+     - 275.1
+     - 314.6
+     - 39.5
    * - weight tables
      - 12
-     - 303.0
-     - 336.5
-     - 33.5
+     - 297.5
+     - 330.6
+     - 33.1
    * - sampler macros
      - 3
-     - 284.5
-     - 303.4
-     - 18.9
+     - 282.7
+     - 293.1
+     - 10.4
    * - flip-flops
      - 4807
-     - 274.8
-     - 345.9
-     - 71.1
+     - 273.7
+     - 336.8
+     - 63.1
    * - all sinks
      - 4836
-     - 272.5
-     - 345.9
-     - 73.5
+     - 273.7
+     - 336.8
+     - 63.1
 
 4763 of 4807 flip-flops (99.1%) take their clock through at least one clock gate.

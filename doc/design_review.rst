@@ -130,3 +130,60 @@ by their ``+test`` argument (doc/verification.rst). Model runs are in doc/models
      - The weight table model returns unknown data for a read and write of one row at
        one edge, and the prediction takes the whole written row by forwarding.
      - bench ``train``, pipeline model
+
+Findings at closure
+-------------------
+
+The first routed layouts that passed every check but one (runs/005) showed six
+weaknesses of the implementation. Each is fixed in the flow, and the table names
+the check or run that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - Setup at SS misses by 3.0 ps from ``req_valid``: the ECO round's hold
+       repair put a delay cell on the port's stem, ahead of every path from the
+       port, for ``u_arbiter.turn_fill``, which never needed it.
+     - The flow times ports against the same reference as sign-off (C2). Hold
+       repair in the ECO round may not take setup below 10 ps.
+     - sign-off ``slack`` on the closure layout (runs/007); trial ECO round in
+       runs/006
+   * - C2
+     - The flow's timer read setup 18 ps better than sign-off on one database,
+       because it picked the port budgets' reference register before any wire
+       was loaded.
+     - The SDC is read between two loads of the parasitics. The 20 worst setup
+       and hold endpoints now agree within 0.2 ps.
+     - comparison table in runs/006
+   * - C3
+     - Clock insertion (345.9 ps of 350), skew (73.5 of 80) and hold at FF (+4.6
+       ps) have little margin, and a closure ECO could break them unseen.
+     - ``make signoff`` runs the own clock check on the database after the ECO
+       round. Delay buffers are trimmed from the branch of the latest sink.
+     - ``check-clock-tree`` in ``make signoff``, before and after figures in
+       runs/007
+   * - C4
+     - The ECO round's second routing attempt, after a DRT-1231 stop, had never
+       run.
+     - Removed. A stop in the round's one detailed route now fails the stage.
+     - flow/eco.tcl; the ECO round of runs/007 routes in one attempt
+   * - C5
+     - The floorplan derived the core from the cell area, so any netlist change
+       moved the die and every pin.
+     - Die, core and pin positions are constants taken from the frozen floorplan
+       (flow/settings.tcl, flow/pins.tsv).
+     - ``scripts/check_floorplan.tcl`` in CI, failing on
+       tests/cases/floorplan_outline_moved.tcl and floorplan_pin_moved.tcl;
+       sign-off goal ``die_area_um2``
+   * - C6
+     - The worst slew (294 ps of 320) was on a clock gate copy's test enable,
+       repaired after the tree from far buffers of the register scan enable.
+     - The gates' test enables are fed by a tree of their own, built with the
+       clock tree, at most six pins a buffer.
+     - sign-off ``electrical`` on the closure layout (runs/007)

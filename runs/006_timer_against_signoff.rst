@@ -1,5 +1,5 @@
 Run 006: the flow's timer against sign-off, and the ECO round's setup margin
-===========================================================================
+============================================================================
 
 The layout of run 005 (v5b, RTL f70a121, flow c77fe78) failed sign-off by 3.0 ps
 of setup at SS in ``func``, where the flow's own timer had read +15.0 ps. This

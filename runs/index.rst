@@ -148,5 +148,26 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 0 routing violations, deck passed on 233 windows
      - 4,554 cells
      - 005
+   * - ECO round on v5b's fill with the fixed flow (v6eco)
+     - f70a121, b59618f
+     - ECO round, timing group of sign-off
+     - +22.4 (sign-off)
+     - 0
+     - +4.7 (sign-off, FF)
+     - 0
+     - 0 routing violations
+     - 4,540 cells
+     - 006
+   * - closure layout from an empty folder
+     - f70a121, 449111b
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +39.5 (sign-off)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0
+     - 0 routing violations, deck passed on 233 windows
+     - 4,552 cells
+     - 007
+
 RTL freeze is declared at commit f70a121, after the clock-tree run of record 003.
 An RTL change after it needs a reason from a report, a review or a failing test.

@@ -6,15 +6,15 @@ llc_tag,bench_idle_end_ns,9176.5
 llc_tag,bench_idle_start_ns,6977.5
 llc_tag,bench_lookup_interval_cycles,2
 llc_tag,bench_response_latency_cycles,6
-llc_tag,cell_area_um2,4553.96
+llc_tag,cell_area_um2,4551.79
 llc_tag,core_area_um2,108618
 llc_tag,die_area_um2,111563
 llc_tag,excepted_endpoints,0
 llc_tag,exceptions,2
-llc_tag,hold_slack_ns,0.004614
+llc_tag,hold_slack_ns,0.008676
 llc_tag,period_ns,1
-llc_tag,power_mw,144.181
-llc_tag,setup_slack_ns,-0.003019
+llc_tag,power_mw,144.145
+llc_tag,setup_slack_ns,0.039505
 llc_tag,synth_cells,24881
 llc_tag,timed_endpoints,23902
-llc_tag,wire_length_um,495729
+llc_tag,wire_length_um,493542
