@@ -39,7 +39,12 @@ $(VIEWS_FUNC) &: $(VIEW_SOURCES) $(FLOW_DIR)/../constraints/func.sdc
 $(VIEWS_DIR)/llc_tag_shift.sdc: $(VIEW_SOURCES) $(FLOW_DIR)/../constraints/shift.sdc
 	VIEW=shift $(VIEW_RUN) -log $(VIEWS_DIR)/logs/views_shift.log $(FLOW_DIR)/views.tcl
 
-views: $(addprefix $(VIEWS_DIR)/llc_tag_,$(addsuffix .lib,$(VIEWS_CORNERS))) $(VIEWS_FUNC) $(VIEWS_DIR)/llc_tag_shift.sdc
+# scan chain order, as placement wrote it
+$(VIEWS_DIR)/llc_tag_scan_chains.txt: $(VIEWS_DIR)/layout.txt
+	cp $(FLOW_BUILD)/scan_chains.txt $@
+
+views: $(addprefix $(VIEWS_DIR)/llc_tag_,$(addsuffix .lib,$(VIEWS_CORNERS))) $(VIEWS_FUNC) $(VIEWS_DIR)/llc_tag_shift.sdc \
+	$(VIEWS_DIR)/llc_tag_scan_chains.txt
 
 # Copy the abstract and the timing views into the committed folder views/, after
 # bringing them up to date. Commit them from the signed-off layout only:
