@@ -1,0 +1,200 @@
+Release 1.0
+===========
+
+Release 1.0 hands ``llc_tag``, the tag pipeline and perceptron reuse predictor of
+one last-level cache slice, to slice integration as a hard block in ASAP7 at
+1.0 GHz. It contains the layout, its abstract and timing views, the final netlist
+with its parasitics and constraints, and the documents that the integrator works
+from. What the block assumes of its neighbours and of the chip is given in
+doc/integration.rst.
+
+The released layout is that of run 007 (runs/007_closure.rst), built by ``make
+signoff`` from an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - RTL commit
+     - f70a121 (RTL freeze)
+   * - Flow commit of the layout
+     - 449111b; the GDS written again without dates by 294a1cb, and the views by
+       the flow of 8df1fce
+   * - Sign-off verdict
+     - SIGNOFF PASS, 28 checks passed (``signoff run signoff/llc_tag.toml --record``,
+       run 007)
+   * - Project's own checks (``make own-checks``)
+     - all eight pass on the same build
+   * - Release bars (``signoff run signoff/llc_tag.toml --release``)
+     - runs/008_release.rst
+   * - Rows left in ``signoff/pending``
+     - none
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Path
+     - Made by
+   * - Layout (GDS)
+     - ``build/views/llc_tag.gds``
+     - ``make views``, a copy of ``build/flow/final.gds``
+   * - Abstract and Liberty, committed
+     - ``views/llc_tag.lef``, ``views/llc_tag_ss.lib``, ``views/llc_tag_tt.lib``,
+       ``views/llc_tag_ff.lib``
+     - ``make views-commit``, compared by sign-off's ``rebuilt`` check
+   * - Abstract (LEF)
+     - ``build/views/llc_tag.lef``
+     - ``make views``
+   * - Liberty, slow corner
+     - ``build/views/llc_tag_ss.lib``
+     - ``make views``
+   * - Liberty, typical corner
+     - ``build/views/llc_tag_tt.lib``
+     - ``make views``
+   * - Liberty, fast corner
+     - ``build/views/llc_tag_ff.lib``
+     - ``make views``
+   * - Final netlist
+     - ``build/views/llc_tag.v``
+     - ``make views``
+   * - Parasitics (SPEF)
+     - ``build/views/llc_tag.spef``
+     - ``make views``
+   * - Constraints, functional and shift
+     - ``build/views/llc_tag_func.sdc``, ``build/views/llc_tag_shift.sdc``
+     - ``make views``
+   * - Scan chain order
+     - ``build/views/llc_tag_scan_chains.txt``
+     - ``make views``, a copy of what placement writes
+   * - Sign-off report
+     - ``build/signoff/llc_tag/report.json``
+     - ``make signoff``
+   * - Open items
+     - ``signoff/pending``
+     - committed
+   * - Integration notes
+     - doc/integration.rst
+     - committed
+   * - Interface specification
+     - doc/interface.rst
+     - committed
+   * - Clock note (insertion delay and skew per macro group, gated share of flops)
+     - doc/clock.rst
+     - committed
+
+``make views-commit`` copies the LEF and the three Liberty views under the same
+names into ``views/``. signoff/llc_tag.toml lists them under ``[[rebuilt]]``, so
+sign-off's ``rebuilt`` check compares them with the views of each new build.
+
+Rebuilding the release
+----------------------
+
+Rebuild from a clean checkout, with ``build/`` as a link to a folder outside the
+checkout:
+
+.. code-block:: text
+
+   make signoff
+
+``make signoff`` runs synthesis, scan insertion, floorplan, power grid, placement,
+clock tree, routing, fill, the ECO round and the GDS stream (``make final``), then
+``make views``, which writes the views from the final database without rebuilding
+it. It then runs ``signoff run signoff/llc_tag.toml`` into
+``build/signoff/llc_tag/`` and the project's own checks (``make own-checks``). On
+run 007 the layout took 95 minutes at 8 threads, the views about 7 minutes and
+the whole sign-off run 67 minutes at ``-j 10``. runs/007_closure.rst gives each
+stage's wall time.
+
+Every OpenROAD stage of the flow runs on ``FLOW_THREADS`` threads, which
+flow/flow.mk fixes at 8, and synthesis is given the same count. Keep it at 8 for
+any rebuild that is to be compared with the release, because the results of
+placement and routing are repeatable at one thread count and no run has compared
+them across counts. ``make views`` takes
+the same count unless ``VIEWS_THREADS`` is set. The
+sign-off command (``THREADS``, 8 by default in the Makefile) and the own checks (4
+threads) read the layout and do not change it.
+
+The IR feed points in ``signoff/llc_tag.sources.toml`` are committed, and ``make
+signoff`` does not rewrite them. Run ``make ir-sources`` after any change to the
+M7 straps.
+
+Open items
+----------
+
+``signoff/pending`` is empty at release. These weaknesses stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - Mutants 8, 9, 92 and 104 survive the mutants check
+     - Each changes internal state but no output, by the arguments and lockstep
+       runs in doc/verification.rst, so no test at the ports catches them. The
+       check passes its bars (28 of 30 and 18 of 20 caught).
+   * - The worst slew, 305.7 ps at FF against 320 ps, is on the register scan
+       enable
+     - That network is still built by slew repair. The clock gates' test enables
+       have a tree of their own.
+   * - Hold at FF has 8.7 ps of slack
+     - Hold repair keeps 5 ps in the ECO round, and the round's setup margin keeps
+       hold delay off setup-critical stems.
+   * - The ECO round has one detailed-route attempt
+     - The second attempt was never exercised and was removed; a DRT-1231 stop now
+       fails the stage.
+
+Checks that are partial or not made
+-----------------------------------
+
+These notes are from the sign-off run of run 007.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What was not checked, and why
+   * - DRC
+     - The deck ran on 233 of the die's 1,161 windows, which the sign-off command
+       chooses. 60,693 markers in 15 rules that stock blocks also break were not
+       judged.
+   * - LVS
+     - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
+       pins, and no device was extracted.
+   * - Antenna
+     - Not applicable, because the kit has no antenna rules.
+   * - SRAM macros
+     - The kit's macros have no layout. DRC and LVS take them as black boxes by
+       their LEF pins, and their cells are empty in the GDS. Their timing views are
+       typical only, timed with a 10% derate at every corner, so figures on macro
+       paths are estimates.
+   * - Static IR drop
+     - Static only, with ideal supplies at the assumed feed points under chip M8
+       straps every 20 um, and the macros at 4, 2 and 3 mW.
+
+GDS
+---
+
+KLayout writes the time of streaming into the GDS headers, so the flow writes the
+stream again with timestamps off (flow/flow.mk). Two streams of one layout then
+have one SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - File
+     - ``build/views/llc_tag.gds``, a copy of ``build/flow/final.gds``
+   * - Size
+     - 164,429,910 bytes
+   * - SHA-256
+     - e9711241e78b52f361b41e2ded00797a011008389dca10784a0b7edcc2ea1b53
+   * - SHA-256 of ``build/flow/final.gds`` in the sign-off report (``inputs``)
+     - the same
+   * - Clean rebuild at 8 threads
+     - compared in runs/008_release.rst
