@@ -37,7 +37,7 @@ floorplan-check: place
 		grep -q "$$expected" $$log || { echo "floorplan check on $$name failed without '$$expected'"; exit 1; }; \
 	done
 
-ci: function early floorplan-check
+ci: function early floorplan-check own-check-cases
 
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=

@@ -102,7 +102,7 @@ package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench on the RTL, flow through placement, early sign-off, floorplan check |
+| `make ci` | the test command: bench on the RTL, flow through placement, early sign-off, floorplan check, and every own check on its bad input |
 | `make function` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, scan, floorplan, power grid and placement into `build/flow/` |
 | `make final` | clock tree, routing, fill, ECO stage and GDS |
@@ -115,4 +115,5 @@ package `rumur`.
 
 `build/` holds every result. Keep it as a link to a folder outside the checkout. A
 stage is redone when the content of its sources changes, not their dates. `.ci/run`
-installs what it needs and calls `make ci`, which took 21 minutes on this machine.
+installs what it needs and calls `make ci`, which took 21 minutes on this machine
+before the own checks' bad inputs joined it; those took 6 minutes more.
