@@ -1,41 +1,4 @@
 # llc_tag integration check
-#
-# Reads the block's hand-off abstract and timing views as an integrator would, in
-# fresh OpenROAD sessions with the kit's technology LEF and cell Liberty read in
-# place, and checks them against the interface (doc/interface.rst) and the port
-# budgets (doc/integration.rst, doc/plan.rst):
-# - LEF: every signal pin on its edge and on M2 to M7, supply pins VDD and VSS on
-#   M7 only, obstructions over the whole block on M1 to M7, nothing on M8 or M9;
-# - Liberty, slow and fast: the ports of the LEF, an arc or check at every port
-#   that the specification lets matter, the clock's insertion delay in the clock
-#   tree path arcs and inside every clock-to-output arc, a fast view faster than
-#   the slow one;
-# - timing: a wrapper top instantiates llc_tag, drives its ports with the budgets
-#   and is timed in the functional mode (1.0 GHz, scan_en held low) and in scan
-#   shift (100 MHz, scan_en free), at the slow and at the fast corner, each in a
-#   session of its own, with setup and hold slack at every port. The wrapper has
-#   the block's drivers, loads, uncertainty and 5% on-chip variation, which
-#   reaches the block's clock-to-output arcs; its input checks carry the block's
-#   own (flow/views.tcl, derate_checks).
-#
-# The budgets count from the mean clock arrival at the block's registers. The top
-# sees the block's clock pin, and the Liberty's arcs count from it, so the wrapper
-# clocks the block's neighbours at that mean arrival, with the top's derates on
-# it: an input arrives at the late arrival plus its budget (its -max; the early
-# arrival is its -min, since minimum delays are 0), and an output is required its
-# budget before the next edge at the early arrival, and held until the late one.
-# The mean is taken as the middle of the view's min_clock_tree_path and
-# max_clock_tree_path (rise), unless INTEGRATION_LATENCY_SS or _FF gives it in ps.
-#
-# Inputs, each settable in the environment:
-#   INTEGRATION_VIEWS   folder of the views, default build/views
-#   INTEGRATION_LEF     abstract, default $INTEGRATION_VIEWS/llc_tag.lef
-#   INTEGRATION_SS_LIB  slow timing view, default $INTEGRATION_VIEWS/llc_tag_ss.lib
-#   INTEGRATION_FF_LIB  fast timing view, default $INTEGRATION_VIEWS/llc_tag_ff.lib
-#   INTEGRATION_OUT     folder for the wrapper, reports and logs, default build/checks/integration
-#   INTEGRATION_INPUT_ARRIVAL  "budget" (the architecture's reading, the default) or
-#                       "period_minus_budget" (an input arrives at the period less its budget)
-# The last line is 'integration: PASS' or 'integration: FAIL'; the exit code is 1 on FAIL.
 
 source [file join [file dirname [info script]] check_common.tcl]
 
@@ -221,7 +184,10 @@ proc clock_tree_path {model type} {
     return [table_values [lindex $arcs 0] cell_rise]
 }
 
-# The mean clock arrival at the registers that the wrapper puts the neighbours at.
+# Mean clock arrival at the registers, where the wrapper clocks the neighbours.
+# The budgets count from it, and the view's arcs count from the clock pin. It is
+# the middle of the view's min_clock_tree_path and max_clock_tree_path (rise),
+# unless INTEGRATION_LATENCY_SS or _FF gives it in ps.
 proc mean_arrival {model corner} {
     set name INTEGRATION_LATENCY_[string toupper $corner]
     if {[setting $name ""] ne ""} {
