@@ -27,7 +27,7 @@ signoff`` from an empty build folder.
    * - Project's own checks (``make own-checks``)
      - all eight pass on the same build
    * - Release bars (``signoff run signoff/llc_tag.toml --release``)
-     - runs/008_release.rst
+     - SIGNOFF PASS, 30 checks passed, on commit 8cbaddb (runs/008_release.rst)
    * - Rows left in ``signoff/pending``
      - none
 
@@ -197,4 +197,5 @@ have one SHA-256.
    * - SHA-256 of ``build/flow/final.gds`` in the sign-off report (``inputs``)
      - the same
    * - Clean rebuild at 8 threads
-     - compared in runs/008_release.rst
+     - the same size and SHA-256, and every database equal byte for byte
+       (runs/008_release.rst)

@@ -169,5 +169,16 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 4,552 cells
      - 007
 
+   * - release run and second build from an empty folder
+     - f70a121, 8cbaddb (release 1.0)
+     - whole sign-off with the release bars, SIGNOFF PASS; GDS rebuilt
+     - +39.5 (sign-off)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0
+     - 0 routing violations, deck passed on 233 windows
+     - 4,552 cells
+     - 008
+
 RTL freeze is declared at commit f70a121, after the clock-tree run of record 003.
 An RTL change after it needs a reason from a report, a review or a failing test.

@@ -15,15 +15,20 @@ logic in blue, fill and taps in grey. It is drawn by `scripts/layout_picture.py`
 
 ## Status
 
-This is **release 1.0** of `llc_tag`. The block is signed off: the whole sign-off
-run on the layout of run 007 (`signoff run signoff/llc_tag.toml --record`) ended
-**SIGNOFF PASS** with 28 checks passed, `signoff/pending` is empty, and every one
-of the project's own checks passes on the same layout. RTL freeze stands at commit
+Release 1.0 of `llc_tag` is commit 8cbaddb. The block is signed off: the whole
+sign-off run on the layout of run 007 (`signoff run signoff/llc_tag.toml --record`)
+ended **SIGNOFF PASS** with 28 checks passed, and the release run on commit 8cbaddb
+(`signoff run signoff/llc_tag.toml --release`, runs/008) ended **SIGNOFF PASS**
+with 30, the committed views and the recorded figures included. `signoff/pending`
+is empty, and every one of the project's own checks passes on the same layout. A
+second build from an empty folder at 8 threads reproduced the GDS byte for byte. RTL freeze stands at commit
 f70a121. The die (421.2 x 264.87 um) and the pin positions are fixed
 (flow/settings.tcl, flow/pins.tsv).
 
-The figures below are from that run and from `make own-checks` on the same build
-(runs/007). The hand-off views in `views/` were written from it by `make views`.
+The figures below are from the release run, which gave every figure of the
+recorded run again, and from `make own-checks` on the same build (runs/007 and
+runs/008). The hand-off views in `views/` were written from that layout by `make
+views`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
