@@ -21,9 +21,9 @@ ended **SIGNOFF PASS** with 28 checks passed, and the release run on commit 8cba
 (`signoff run signoff/llc_tag.toml --release`, runs/008) ended **SIGNOFF PASS**
 with 30, the committed views and the recorded figures included. `signoff/pending`
 is empty, and every one of the project's own checks passes on the same layout. A
-second build from an empty folder at 8 threads reproduced the GDS byte for byte. RTL freeze stands at commit
-f70a121. The die (421.2 x 264.87 um) and the pin positions are fixed
-(flow/settings.tcl, flow/pins.tsv).
+second build from an empty folder at 8 threads reproduced the GDS byte for byte.
+RTL freeze stands at commit f70a121. The die (421.2 x 264.87 um) and the pin
+positions are fixed (flow/settings.tcl, flow/pins.tsv).
 
 The figures below are from the release run, which gave every figure of the
 recorded run again, and from `make own-checks` on the same build (runs/007 and
