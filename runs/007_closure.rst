@@ -124,8 +124,10 @@ Scan enable tree
 
 The 69 clock gates' test enables are taken off the register scan enable and fed
 from the scan_en port buffer through 29 BUFx4 cells in 3 levels, at most six pins
-each, placed at the centre of their loads. No slew or capacitance repair touched
-them after the tree.
+each, placed at the centre of their loads. On the final database all 69 test
+enables are driven from the tree and its 29 buffers keep their size, but slew
+repair added two wire buffers (BUFx16f, wire8764 and wire8765) on one of its nets,
+so that net's length was not planned well enough.
 
 Sign-off
 --------
@@ -180,8 +182,7 @@ the views were committed after the run started; the release run compares them.
      - 29,950, 495,729 um
      - 29,943, 493,542 um
 
-The worst slew left the gate copies' test enables, which no longer appear among the
-worst pins, and is now on the register scan enable: net6018, driven by a BUFx24
+The worst slew is no longer on a gate copy's test enable. It is now on the register scan enable: net6018, driven by a BUFx24
 repair buffer (wire6035) into 53 scan flip-flops of the sampler, within 14 ps of
 the limit at FF. That net is still built by slew repair with ``scan_en`` freed, as
 before.

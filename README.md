@@ -73,7 +73,9 @@ Nothing in sign-off. These weaknesses stand and are listed where they are checke
   pins without extracting devices, since the kit has no LVS deck. The SRAM macros
   have no layout and are black boxes in both, with typical timing views only.
 - The worst slew is within 14.3 ps of its limit at FF, on the register scan
-  enable, which slew repair still builds. Hold at FF has 8.7 ps.
+  enable, which slew repair still builds. Hold at FF has 8.7 ps. Slew repair also
+  added two wire buffers on one net of the clock gates' planned scan enable tree
+  (runs/007).
 - The ECO round has no second routing attempt; a DRT-1231 stop in its one detailed
   route fails the stage (runs/006).
 
