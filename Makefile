@@ -11,8 +11,9 @@ include flow/flow.mk
 include flow/views.mk
 include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
-.PHONY: all ci function early floorplan-check signoff
+.PHONY: all ci function function-eco1 early floorplan-check signoff signoff-llc_tag signoff-llc_tag_eco1
 
 all: place
 
@@ -37,16 +38,35 @@ floorplan-check: place
 		grep -q "$$expected" $$log || { echo "floorplan check on $$name failed without '$$expected'"; exit 1; }; \
 	done
 
-ci: function early floorplan-check own-check-cases
+# sources and bench of release 1.1, from the patched copy
+ECO1_CONFIG := signoff/llc_tag_eco1.toml
+
+function-eco1: eco1-sources
+	signoff run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/function_eco1
+
+ci: function function-eco1 early floorplan-check own-check-cases
 
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
-# whole sign-off from a clean checkout, then the own checks, which run even when
-# sign-off fails so that every result is there to read
+# Whole sign-off of 1.0 and of the 1.1 ECO from a clean checkout, side by side,
+# each followed by the own checks on its layout. These run even when sign-off
+# fails, so that every result is there to read.
+SIGNOFF_THREADS := 7
+
 signoff: final
-	$(MAKE) views
+	$(MAKE) --no-print-directory -j 2 signoff-llc_tag signoff-llc_tag_eco1
+
+signoff-llc_tag:
+	$(MAKE) --no-print-directory views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/llc_tag || status=1; \
-	$(MAKE) own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/llc_tag || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-llc_tag_eco1:
+	$(MAKE) --no-print-directory eco1-views
+	status=0; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/llc_tag_eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	exit $$status

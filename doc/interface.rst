@@ -515,7 +515,7 @@ Configuration registers
      - corrected errors in [15:0], uncorrectable in [31:16], saturating, read only
 
 Unlisted bits and registers read as 0, and writes to them are ignored. A write to a
-read-only register is ignored.
+read-only register is ignored, apart from the counter clear of release 1.1 below.
 
 While INJECT_HIGH is armed, the next write of a tag entry to the chosen way has the
 39-bit codeword XORed with the mask, and the armed bit then clears. A mask with one
@@ -533,6 +533,21 @@ first, the error is gone.
 A CONFIG takes effect for every operation accepted after it and for none accepted
 before it. To make that so, the block accepts no request or fill in the four
 cycles after a CONFIG.
+
+Counter clear (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, a CONFIG write to SAMPLE_SKIPS or ERROR_COUNTS clears that
+register. The response carries the value before the write, as for every CONFIG, so
+you can read and clear a counter in one access without losing a count. The write
+data is not used, and a write to any other read-only bit is still ignored. Release
+1.0 ignores these writes.
+
+The clear keeps CONFIG order. Every skip and error of an operation accepted before
+the CONFIG is in the value that it returns, and every one of an operation accepted
+after it is counted from zero. An event that falls in the cycle of the clear is
+counted after it and is never dropped. A reset clears both counters whatever CONFIG
+is in flight, and a counter that has saturated counts again from zero after a clear.
 
 Tag errors
 ----------
