@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 CHECKS_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 CHECKS_ROOT := $(abspath $(dir $(CHECKS_MK))..)
-CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
 CHECKS_THREADS := 4
 CHECKS_MACROS := fakeram7_2048x39 fakeregfile_128x64 fakeram7_64x256
 CHECKS_NETLIST := $(CHECKS_BUILD)/llc_tag_final.v
@@ -16,7 +16,7 @@ CHECKS_PYTHON = cd $(CHECKS_ROOT) && set -o pipefail && timeout 7200 python3
 OWN_CHECKS := check-utilization check-slvt-share check-hold-buffer-share check-clock-tree \
 	check-idle-power check-scan-shift check-xprop-reset check-integration
 OWN_CHECK_CASES := case-utilization case-slvt-share case-hold-buffer-share case-clock-tree \
-	case-idle-power case-scan-shift case-xprop-reset case-integration
+	case-idle-power case-scan-shift case-xprop-reset case-integration case-spare-distance
 
 .PHONY: own-checks own-check-cases checks-netlist $(OWN_CHECKS) $(OWN_CHECK_CASES)
 
@@ -46,24 +46,36 @@ check-clock-tree:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECKS_OPENROAD) scripts/check_clock_tree.tcl | tee $(CHECKS_BUILD)/clock_tree.log
 
+# Spare islands exist from release 1.1 on, so this check is left out of
+# OWN_CHECKS and is run on the ECO database (CHECK_DB, default build/eco1/final.odb).
+check-spare-distance:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_OPENROAD) scripts/check_spare_distance.tcl | tee $(CHECKS_BUILD)/spare_distance.log
+
 # netlist of the latest database, with models of the kit's cells
 checks-netlist:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECKS_OPENROAD) scripts/write_netlist.tcl | tee $(CHECKS_BUILD)/netlist.log
 	$(CHECKS_PYTHON) scripts/cell_models.py $(CHECKS_NETLIST) $(CHECKS_MODELS) --skip $(CHECKS_MACROS)
 
-# simulations of that netlist
+# simulations of that netlist, with the bench of CHECK_DESIGN for power
+CHECKS_SIM_FILES = --netlist $(CHECKS_NETLIST) --models $(CHECKS_MODELS)
+CHECK_DESIGN ?= $(CHECKS_ROOT)/design.json
+
 check-idle-power: checks-netlist
-	$(CHECKS_PYTHON) scripts/check_idle_power.py | tee $(CHECKS_BUILD)/idle_power.log
+	$(CHECKS_PYTHON) scripts/check_idle_power.py $(CHECKS_SIM_FILES) --design $(CHECK_DESIGN) \
+		--folder $(CHECKS_BUILD)/idle_power | tee $(CHECKS_BUILD)/idle_power.log
 
 # chains as recorded beside the database that the netlist comes from
 CHECK_CHAINS ?= $(if $(CHECK_DB),$(dir $(CHECK_DB))scan_chains.txt,$(CHECKS_ROOT)/build/flow/scan_chains.txt)
 
 check-scan-shift: checks-netlist
-	$(CHECKS_PYTHON) scripts/check_scan_shift.py --chains $(CHECK_CHAINS) | tee $(CHECKS_BUILD)/scan_shift.log
+	$(CHECKS_PYTHON) scripts/check_scan_shift.py $(CHECKS_SIM_FILES) --chains $(CHECK_CHAINS) \
+		--folder $(CHECKS_BUILD)/scan_shift | tee $(CHECKS_BUILD)/scan_shift.log
 
 check-xprop-reset: checks-netlist
-	$(CHECKS_PYTHON) scripts/check_xprop_reset.py | tee $(CHECKS_BUILD)/xprop_reset.log
+	$(CHECKS_PYTHON) scripts/check_xprop_reset.py $(CHECKS_SIM_FILES) \
+		--folder $(CHECKS_BUILD)/xprop_reset | tee $(CHECKS_BUILD)/xprop_reset.log
 
 # Run each check on its bad input in tests/cases. A case passes when its check
 # fails by its verdict, not because it could not run.
@@ -92,6 +104,13 @@ case-hold-buffer-share:
 	@mkdir -p $(CHECKS_BUILD)/cases
 	cd $(CHECKS_ROOT) && CHECK_DB=tests/cases/hold_buffers_heavy.def $(CHECKS_CASE_OPENROAD) scripts/check_hold_buffers.tcl | tee $(CHECKS_CASE_LOG)
 	grep -qx 'hold_buffer_share: FAIL' $(CHECKS_CASE_LOG)
+
+case-spare-distance:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	cd $(CHECKS_ROOT) && CHECK_DB=tests/cases/spare_distance_far.def SPARE_TABLE=$(CHECKS_BUILD)/cases/spare_islands.rst \
+		$(CHECKS_CASE_OPENROAD) scripts/check_spare_distance.tcl | tee $(CHECKS_CASE_LOG)
+	grep -qx 'spare_distance: FAIL' $(CHECKS_CASE_LOG)
+	grep -qx 'spare_distance: 1 cells over 30 um' $(CHECKS_CASE_LOG)
 
 case-clock-tree:
 	@mkdir -p $(CHECKS_BUILD)/cases
