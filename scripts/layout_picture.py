@@ -1,6 +1,6 @@
 # Layout picture from a DEF
 #
-# klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd width=900]
+# klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd width=900] [-rd marked=PREFIX,PREFIX]
 
 import glob
 import os
@@ -12,6 +12,7 @@ platform = os.path.expandvars("$FLOW_HOME/platforms/asap7")
 def_path = globals()["def"]
 png_path = globals()["png"]
 width = int(globals().get("width", "900"))
+marked = [prefix for prefix in globals().get("marked", "").split(",") if prefix]
 
 # Read the DEF with the technology, cell and macro abstracts
 options = db.LoadLayoutOptions()
@@ -22,6 +23,8 @@ config.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + sorted(
 config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.macro_resolution_mode = 1
+if marked:
+    config.instance_property_name = "name"
 options.lefdef_config = config
 source = db.Layout()
 source.read(def_path, options)
@@ -32,9 +35,10 @@ print(f"layout_picture: read {def_path}")
 picture = db.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell(top.name)
-layers = {name: picture.layer(number, 0) for number, name in enumerate(["die", "logic", "physical", "macro"], 1)}
+kinds = ["die", "logic", "physical", "macro"] + [f"marked{index}" for index in range(len(marked))]
+layers = {name: picture.layer(number, 0) for number, name in enumerate(kinds, 1)}
 canvas.shapes(layers["die"]).insert(top.bbox())
-counts = {"logic": 0, "physical": 0, "macro": 0}
+counts = {kind: 0 for kind in kinds[1:]}
 for instance in top.each_inst():
     master = instance.cell.name
     if not instance.cell.is_library_cell() and master.lower().startswith("via"):
@@ -45,9 +49,15 @@ for instance in top.each_inst():
         kind = "physical"
     else:
         kind = "logic"
+    # Mark instances whose names start with a given prefix, such as an ECO's cells.
+    for index, prefix in enumerate(marked):
+        if str(instance.property("name") or "").startswith(prefix):
+            kind = f"marked{index}"
     counts[kind] += 1
     canvas.shapes(layers[kind]).insert(instance.bbox())
 print(f"layout_picture: {counts['macro']} macros, {counts['logic']} cells, {counts['physical']} taps and fill")
+for index, prefix in enumerate(marked):
+    print(f"layout_picture: {counts[f'marked{index}']} cells marked {prefix}*")
 
 # Colour the kinds and save the picture
 view = lay.LayoutView()
@@ -55,7 +65,9 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(picture, False)
 view.clear_layers()
-for name, colour, pattern in [("die", 0x000000, 1), ("physical", 0xd0d0d0, 0), ("logic", 0x2f7fbf, 0), ("macro", 0xc05020, 0)]:
+colours = [("die", 0x000000, 1), ("physical", 0xd0d0d0, 0), ("logic", 0x2f7fbf, 0), ("macro", 0xc05020, 0)]
+colours += list(zip([f"marked{index}" for index in range(len(marked))], [0xf0c000, 0x20a040], [0, 0]))
+for name, colour, pattern in colours:
     props = lay.LayerPropertiesNode()
     props.source = f"{list(layers).index(name) + 1}/0"
     props.fill_color = colour
