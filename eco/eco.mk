@@ -50,7 +50,17 @@ ECO1_THREADS := 8
 ECO1_STAGE_SOURCES = $(addprefix $(ECO1_DIR)/,eco1.tcl spares.tcl) \
 	$(addprefix $(FLOW_DIR)/,open_corners.tcl settings.tcl clock.tcl eco.tcl)
 
-$(ECO1_BUILD)/final.odb: $(FLOW_BUILD)/final.odb $(ECO1_BUILD)/cones.tcl $(call stamp,$(ECO1_STAGE_SOURCES))
+# Which 1.0 database the ECO starts from: its path, size and date, rewritten only
+# when they change. It stands for the database, whose own rules in flow/flow.mk
+# were seen to redo 1.0's synthesis when reached from here, so build 1.0 first
+# (make final).
+$(ECO1_BUILD)/start.txt: FORCE
+	@mkdir -p $(ECO1_BUILD)
+	@[ -f $(FLOW_BUILD)/final.odb ] || { echo "eco1: no $(FLOW_BUILD)/final.odb; build 1.0 first (make final)"; exit 1; }
+	@stat -L -c '%n %s %Y' $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/start.txt $(ECO1_BUILD)/cones.tcl $(call stamp,$(ECO1_STAGE_SOURCES))
 	mkdir -p $(ECO1_BUILD)/logs
 	env FLOW_DIR=$(FLOW_DIR) FLOW_BUILD=$(ECO1_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$(FLOW_BUILD)/final.odb \
 		ECO_DIR=$(ECO1_DIR) ECO_CONES=$(ECO1_BUILD)/cones.tcl \
@@ -70,7 +80,7 @@ $(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/klayout.lyt
 		options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; layout.write(sys.argv[1], options)" $@
 
 # The chains are those of 1.0, since the ECO adds and removes no flop.
-$(ECO1_BUILD)/scan_chains.txt: $(FLOW_BUILD)/final.odb
+$(ECO1_BUILD)/scan_chains.txt: $(ECO1_BUILD)/start.txt
 	mkdir -p $(ECO1_BUILD)
 	cp $(FLOW_BUILD)/scan_chains.txt $@
 
