@@ -1,6 +1,6 @@
 # Layout picture from a DEF
 #
-# klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd width=900] [-rd marked=PREFIX,PREFIX]
+# klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd width=900] [-rd marked=PREFIX,PREFIX [-rd grow=UM]]
 
 import glob
 import os
@@ -13,6 +13,7 @@ def_path = globals()["def"]
 png_path = globals()["png"]
 width = int(globals().get("width", "900"))
 marked = [prefix for prefix in globals().get("marked", "").split(",") if prefix]
+grow = float(globals().get("grow", "0"))
 
 # Read the DEF with the technology, cell and macro abstracts
 options = db.LoadLayoutOptions()
@@ -54,7 +55,11 @@ for instance in top.each_inst():
         if str(instance.property("name") or "").startswith(prefix):
             kind = f"marked{index}"
     counts[kind] += 1
-    canvas.shapes(layers[kind]).insert(instance.bbox())
+    box = instance.bbox()
+    # Draw marked cells larger, since a cell is smaller than a pixel.
+    if kind.startswith("marked") and grow > 0:
+        box = box.enlarged(round(grow / source.dbu))
+    canvas.shapes(layers[kind]).insert(box)
 print(f"layout_picture: {counts['macro']} macros, {counts['logic']} cells, {counts['physical']} taps and fill")
 for index, prefix in enumerate(marked):
     print(f"layout_picture: {counts[f'marked{index}']} cells marked {prefix}*")
