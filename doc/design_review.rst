@@ -187,3 +187,45 @@ the check or run that now covers it.
      - The gates' test enables are fed by a tree of their own, built with the
        clock tree, at most six pins a buffer.
      - sign-off ``electrical`` on the closure layout (runs/007)
+
+Review of the 1.1 ECO
+---------------------
+
+The plan for release 1.1 (doc/eco1.rst) was reviewed in the same way before the
+ECO was written. Two findings changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Islands with two scan flops each add 60 to 170 flops with a tied clock.
+       Each shows as an added clock-tree sink, so ``[frozen]`` with
+       ``clock_tree`` kept fails. The flops are on no scan chain, and a fix that
+       used one would add a sink to a tree at 63 of its 80 ps of skew.
+     - serious
+     - The islands hold only combinational cells and a tie cell. A fix that needs
+       state is an all-layer ECO.
+     - sign-off ``frozen`` of ``llc_tag_eco1`` with ``clock_tree`` kept, and
+       ``check-scan-shift`` on the ECO layout (runs/009)
+   * - E2
+     - New cells in free sites of the routed, filled layout put M1 pins under
+       existing M2 and M3 wires. Detailed routing then stops (DRT-1231) on nets
+       that the patch did not touch, and rerouting only changed nets leaves no way
+       past it.
+     - serious
+     - The nets on cells within 1 um of every new cell are rerouted too, and are
+       counted in the ECO's figures and in its ``nets_rerouted`` goal.
+     - the ECO stage's detailed route ending with 0 violations, and sign-off
+       ``routing`` and ``goals`` of ``llc_tag_eco1`` (runs/009)
+
+The clear was also worked through the pipeline table. With the four-cycle guard
+after a CONFIG, the next acceptance is at E6, so every event of an older operation
+is counted before the CONFIG reads the counters in S4, and the response carries the
+value before the clear. This rests on the pipeline table, so the testbench shows it
+(``config`` and ``errors`` runs, doc/verification.rst).

@@ -1,5 +1,100 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 changes release 1.0 by one ECO. A CONFIG write to SAMPLE_SKIPS or
+ERROR_COUNTS now clears that counter and returns the value before the write
+(doc/interface.rst, "Counter clear (release 1.1)"). The ECO also adds 57 islands of
+spare cells, so that a later fix can be made in metal only. The ECO was made on the
+routed 1.0 database, which ``make`` still rebuilds byte for byte. Ports, pins,
+outline, clock tree and the place of every 1.0 cell are kept. doc/eco1.rst gives
+the ECO stage and runs/009_eco1.rst its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - RTL and bench change
+     - ``eco/eco1/rtl.patch`` and ``eco/eco1/testbench.patch``, on the RTL of
+       f70a121
+   * - Start database
+     - the 1.0 final database (SHA-256 76f820e3…)
+   * - Cells added, removed, resized, moved
+     - 1,172 (545 logic, 627 spare), 367, 0, 0
+   * - Nets rerouted
+     - 2,849 (sign-off figure ``nets_rerouted``)
+   * - Sign-off verdict
+     - SIGNOFF PASS, 30 checks passed (``signoff run signoff/llc_tag_eco1.toml
+       --record``, run 009)
+   * - Project's own checks (``make eco1-own-checks``)
+     - all nine pass, the spare distance included
+   * - Rows left in ``signoff/pending``
+     - none
+
+Hand-off files of 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-views`` writes them into ``build/eco1/views/`` by the rules of 1.0's
+views. The LEF and the three Liberty views are committed in ``views/eco1/``, and
+signoff/llc_tag_eco1.toml compares them under ``[[rebuilt]]``. The abstract is
+that of 1.0, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Path
+   * - Layout (GDS), 165,065,720 bytes, SHA-256
+       e240ae696570111793360eb1dad3644629258733dddb899381d6301d26379e0a
+     - ``build/eco1/views/llc_tag.gds``, a copy of ``build/eco1/final.gds``
+   * - Abstract and Liberty, committed
+     - ``views/eco1/llc_tag.lef``, ``views/eco1/llc_tag_ss.lib``,
+       ``views/eco1/llc_tag_tt.lib``, ``views/eco1/llc_tag_ff.lib``
+   * - Final netlist, parasitics, constraints and scan chain order
+     - ``build/eco1/views/llc_tag.v``, ``llc_tag.spef``, ``llc_tag_func.sdc``,
+       ``llc_tag_shift.sdc``, ``llc_tag_scan_chains.txt``
+   * - Sign-off report
+     - ``build/signoff/llc_tag_eco1/report.json``
+   * - Spare islands
+     - doc/spare_islands.rst
+
+Rebuilding both releases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds 1.0 (``make final``), then runs two branches side by side:
+1.0's views, sign-off and own checks, and the ECO (``make eco1``), its views,
+``signoff run signoff/llc_tag_eco1.toml`` and ``make eco1-own-checks``. Each
+sign-off run takes 7 threads. The ECO stage runs at 8 threads, like every stage of
+1.0. Built at that count from the same 1.0 database, the ECO layout came out equal
+byte for byte in two builds (runs/009).
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. The weaknesses of 1.0 stand, apart from the figures
+that the ECO moved (runs/009 gives both sets). These are new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - The count of an event in the clearing cycle is never exercised
+     - No stimulus at the ports puts a skip or an error in the cycle of the clear,
+       so branch coverage misses those two arms (99.1% of branches).
+   * - The uncorrectable half of ERROR_COUNTS is cleared only from small counts
+     - Saturating it would take another 525,000 cycles of the ``errors`` run.
+   * - The ECO's own checks leave some properties to sign-off
+     - ``check-spare-distance`` measures distance and area share only. That the
+       spares' inputs are driven rests on sign-off's ``structure`` check (no
+       undriven net), that they hold no flop on ``frozen`` with the clock tree
+       kept, and their dont_touch marks on the stage script alone.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands ``llc_tag``, the tag pipeline and perceptron reuse predictor of
 one last-level cache slice, to slice integration as a hard block in ASAP7 at
@@ -32,7 +127,7 @@ signoff`` from an empty build folder.
      - none
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +187,7 @@ names into ``views/``. signoff/llc_tag.toml lists them under ``[[rebuilt]]``, so
 sign-off's ``rebuilt`` check compares them with the views of each new build.
 
 Rebuilding the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Rebuild from a clean checkout, with ``build/`` as a link to a folder outside the
 checkout:
@@ -124,7 +219,7 @@ signoff`` does not rewrite them. Run ``make ir-sources`` after any change to the
 M7 straps.
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` is empty at release. These weaknesses stand:
 
@@ -149,7 +244,7 @@ Open items
        fails the stage.
 
 Checks that are partial or not made
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These notes are from the sign-off run of run 007.
 
@@ -177,7 +272,7 @@ These notes are from the sign-off run of run 007.
        straps every 20 um, and the macros at 4, 2 and 3 mW.
 
 GDS
----
+~~~
 
 KLayout writes the time of streaming into the GDS headers, so the flow writes the
 stream again with timestamps off (flow/flow.mk). Two streams of one layout then

@@ -520,3 +520,55 @@ All twelve runs pass against the RTL. Mutants 8, 9, 92 and 104 of the mutants
 check survive, as the command counts them. They are listed here as misses of
 the check, although neither the arguments nor the runs in the section on mutants
 found an output that they change.
+
+Release 1.1: counter clear
+--------------------------
+
+``eco/eco1/testbench.patch`` gives the model and the testbench the clear of
+release 1.1, and ``make eco1-sources`` applies it to a copy under
+``build/eco1/src/``. The model clears a counter on a CONFIG write to it, whatever
+the data, after reading the value that the response carries. Because the model
+takes operations in acceptance order, the CONFIG order of the clear follows, and
+every CONFIG response of every run is compared against it. The new cases are
+appended to three runs, so the 1.0 stimulus and every figure of the bench are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases added
+   * - ``config``
+     - Read and clear after 6 skips. A read with the write flag low keeps the
+       count, and a write of all ones clears it. Skips 2 and 4 cycles before the
+       CONFIG are in the returned value, and one 8 cycles after it counts from
+       zero. SAMPLE_SKIPS is driven to saturation (66,000 skips), reads ffff, is
+       cleared and counts 1. Random clears are mixed with injections and
+       sample-select writes in traffic.
+   * - ``errors``
+     - Read and clear after 3 corrected and 2 poisoned ways planted by injection.
+       Errors found 4 and 2 cycles before the CONFIG are in the value, and errors
+       6 and 8 cycles after it count from zero, once by requests and once by
+       fills. Two rounds of five back-to-back CONFIGs, 6 cycles apart: a clear of
+       one counter keeps the other, a read does not clear, and the write data is
+       unused. The corrected half of ERROR_COUNTS is driven to saturation (65,600
+       errors), reads 0000ffff, is cleared and counts 1.
+   * - ``reset_edge``
+     - A reset at each of E0 to E7 of a clearing CONFIG, with a skip and a
+       corrected error from the operations just before it. Both counters read 0
+       after the sweep and count from zero again.
+
+The twelve runs take 18.4 s of RTL simulation, against 1.6 s in 1.0, because of the
+two saturations. With the patched bench on the 1.0 RTL, the ``config``, ``errors``
+and ``reset_edge`` runs fail (for example ``config cycle=6466: expected
+value=00000006, observed 0000000d``), and the other nine pass.
+
+Coverage of the 1.1 RTL reaches 100% of lines and 99.1% of branches. The two arms
+not taken are the counts of an event in the clearing cycle
+(``config_regs.sv`` lines 131 and 132). No stimulus at the ports puts an event in
+that cycle: a CONFIG applies in S4, where only the CONFIG itself stands, and the
+four-cycle guard keeps a newer operation out of S1. The mutants check catches 28
+of 30 and 18 of 20. The one mutant drawn in the clear (``clear_skips`` stuck at 1)
+is caught, and the survivors are mutants 8, 9, 92 and 104 of 1.0. The uncorrectable
+half of ERROR_COUNTS is cleared only from small counts, because saturating it too
+would take another 525,000 cycles.

@@ -11,24 +11,44 @@ standard cells and 23 SRAM macros, and handed over as a hard block.
 
 The picture is the routed and filled layout of run 007 (RTL commit f70a121, flow
 commit 449111b), built by `make signoff` from an empty build folder; macros in red,
-logic in blue, fill and taps in grey. It is drawn by `scripts/layout_picture.py`.
+logic in blue, fill and taps in grey. It is drawn by `scripts/layout_picture.py`. doc/layout_eco1.png shows the 1.1
+layout, with the ECO's gates in yellow and the spare islands in green, drawn
+enlarged.
 
 ## Status
 
-Release 1.0 of `llc_tag` is commit 8cbaddb. The block is signed off: the whole
-sign-off run on the layout of run 007 (`signoff run signoff/llc_tag.toml --record`)
-ended **SIGNOFF PASS** with 28 checks passed, and the release run on commit 8cbaddb
-(`signoff run signoff/llc_tag.toml --release`, runs/008) ended **SIGNOFF PASS**
-with 30, the committed views and the recorded figures included. `signoff/pending`
-is empty, and every one of the project's own checks passes on the same layout. A
-second build from an empty folder at 8 threads reproduced the GDS byte for byte.
-RTL freeze stands at commit f70a121. The die (421.2 x 264.87 um) and the pin
-positions are fixed (flow/settings.tcl, flow/pins.tsv).
+Release 1.1 of `llc_tag` is the commit whose README first names it, made as an ECO
+on the routed 1.0 layout. A CONFIG write to SAMPLE_SKIPS or ERROR_COUNTS now clears
+that counter and returns the value before the write, and 57 islands of spare cells
+(1.22% of cell area) are designed in for later metal-only fixes. The ECO copied 545
+gates from the patched netlist, removed 367, moved and resized no 1.0 cell, and
+rerouted 2,849 nets. Its whole sign-off run (`signoff run
+signoff/llc_tag_eco1.toml --record`, runs/009) ended **SIGNOFF PASS** with 30 checks
+passed, the `[frozen]` table included, and every own check passes on the ECO layout,
+the spare distance included. doc/release.rst gives the hand-off files of 1.1, with
+the GDS (165,065,720 bytes, SHA-256 e240ae69…).
 
-The figures below are from the release run, which gave every figure of the
-recorded run again, and from `make own-checks` on the same build (runs/007 and
-runs/008). The hand-off views in `views/` were written from that layout by `make
-views`.
+Release 1.0 (commit 8cbaddb) stays buildable and signed off at this commit: a build
+of it from an empty folder reproduced its GDS byte for byte (SHA-256 e9711241…), and
+its whole sign-off run on that build ended SIGNOFF PASS with 30 checks passed
+(runs/009). `signoff/pending` is empty. RTL freeze of 1.0 stands at commit f70a121,
+and the 1.1 change is kept as patches in `eco/eco1/`.
+
+| Figure | 1.0 (run 008) | 1.1 (run 009) |
+|---|---|---|
+| Setup, `func`, SS / TT / FF | +39.5 / +172.9 / +228.9 ps | +41.0 / +171.1 / +226.8 ps |
+| Hold, SS / TT / FF | +21.2 / +14.5 / +8.7 ps | +21.7 / +14.9 / +8.1 ps |
+| Worst slew at FF (limit 320 ps) | 305.7 ps | 285.3 ps |
+| Clock insertion and skew (own check) | 336.8 ps, 63.1 ps | 337.6 ps, 64.0 ps |
+| Cells placed, cell area | 29,943, 4,551.8 um2 | 30,748, 4,623.5 um2 |
+| Power, IR drop | 144.15 mW, 2.17% | 144.15 mW, 2.17% |
+| SLVT share, hold-buffer share, idle power | 12.21%, 5.53%, 12.60% | 12.06%, 5.44%, 12.64% |
+
+The table of targets below gives the figures of release 1.0, from its release run,
+which gave every figure of the recorded run again, and from `make own-checks` on the
+same build (runs/007 and runs/008). The hand-off views in `views/` were written from
+that layout by `make views`, and those of 1.1 in `views/eco1/` from the ECO layout.
+runs/009 gives every 1.1 figure against 1.0.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -72,8 +92,14 @@ Nothing in sign-off. These weaknesses stand and are listed where they are checke
 - DRC ran on 233 of 1,161 windows, and LVS traced metal and vias to the cells'
   pins without extracting devices, since the kit has no LVS deck. The SRAM macros
   have no layout and are black boxes in both, with typical timing views only.
-- The worst slew is within 14.3 ps of its limit at FF, on the register scan
-  enable, which slew repair still builds. Hold at FF has 8.7 ps. Slew repair also
+- The worst slew is within 14.3 ps of its limit at FF in 1.0 (34.7 ps in 1.1,
+  whose ECO rerouted that net), on the register scan enable, which slew repair
+  still builds. Hold at FF has 8.7 ps in 1.0 and 8.1 ps in 1.1.
+- In 1.1, no stimulus at the ports puts an event in the cycle of a counter clear,
+  so those two branch arms are never taken, and the uncorrectable half of
+  ERROR_COUNTS is cleared only from small counts (doc/verification.rst).
+- The spare-distance check measures distance and area share only; that the spares
+  are tied and hold no flop rests on sign-off's `structure` and `frozen` checks. Slew repair also
   added two wire buffers on one net of the clock gates' planned scan enable tree
   (runs/007).
 - The ECO round has no second routing attempt; a DRT-1231 stop in its one detailed
@@ -94,7 +120,8 @@ Nothing in sign-off. These weaknesses stand and are listed where they are checke
 | `doc/` | specification and plan (reStructuredText) |
 | `runs/` | table of runs and a record of each |
 | `tests/cases/` | bad inputs that each own check must fail on |
-| `views/` | hand-off LEF and Liberty views (SS, TT, FF) of the released layout |
+| `views/` | hand-off LEF and Liberty views (SS, TT, FF) of 1.0, and of 1.1 in `views/eco1/` |
+| `eco/` | the 1.1 ECO: RTL and bench patches, cone copy, spare islands and the ECO stage |
 
 The documents start with doc/plan.rst (structure, floorplan and clocking) and
 doc/interface.rst (what is seen at the ports and registers). doc/design_review.rst
@@ -109,13 +136,17 @@ package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench on the RTL, flow through placement, early sign-off, floorplan check, and every own check on its bad input |
+| `make ci` | the test command: bench on the RTL of 1.0 and 1.1, flow through placement, early sign-off, floorplan check, and every own check on its bad input |
 | `make function` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, scan, floorplan, power grid and placement into `build/flow/` |
 | `make final` | clock tree, routing, fill, ECO stage and GDS |
 | `make views` | hand-off views into `build/views/` from the final layout |
 | `make views-commit` | copy the LEF and Liberty views into `views/`, which sign-off's `rebuilt` check compares |
-| `make signoff` | the layout, the views, the whole sign-off run (`SIGNOFF_FLAGS=--record` records its figures), then the project's own checks |
+| `make signoff` | 1.0's layout, then side by side 1.0's views, sign-off and own checks, and the ECO, its views, sign-off and own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make eco1` | the 1.1 ECO on the 1.0 final database, into `build/eco1/` (needs `make final`) |
+| `make eco1-views`, `make eco1-views-commit` | hand-off views of 1.1, and their copy into `views/eco1/` |
+| `make function-eco1` | `signoff run signoff/llc_tag_eco1.toml --only lock,design,bench` on the patched sources |
+| `make eco1-own-checks` | the own checks and the spare distance on the ECO layout |
 | `make own-checks` | utilization, SLVT share, hold buffers, clock tree, idle power, scan shift, four-state reset, integration check on the views |
 | `make -f scripts/checks.mk own-check-cases` | each own check on its bad input in `tests/cases/`, which it must fail |
 | `make model` | both Murphi models, outside CI |
