@@ -180,5 +180,36 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 4,552 cells
      - 008
 
+   * - ECO 1 without spares, on the 1.0 database
+     - 1.0 RTL with eco/eco1/rtl.patch, 96b2e84
+     - ECO stage to SPEF; frozen, equiv and structure
+     - +46.8 (stage's own report, constraints read before the parasitics)
+     - 0
+     - +8.7 (FF, constraints between two loads of the SPEF)
+     - 0
+     - 0 routing violations
+     - 545 gates added, 367 removed
+     - 009
+   * - ECO 1 with spare islands (release 1.1 layout)
+     - 1.0 RTL with eco/eco1/rtl.patch, 96b2e84
+     - GDS, views, whole sign-off of ``llc_tag_eco1``, SIGNOFF PASS
+     - +41.0 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 routing violations, deck passed on 233 windows
+     - 4,624 cells, 1,172 added, 367 removed
+     - 009
+   * - both releases from an empty folder
+     - e67a966 for 1.0, 8cc96e0 for the ECO
+     - GDS of both, whole sign-off of both side by side
+     - +39.5 and +41.0 (sign-off)
+     - 0
+     - +8.7 and +8.1 (sign-off, FF)
+     - 0
+     - 0 routing violations in both
+     - both layouts equal to those above byte for byte
+     - 009
+
 RTL freeze is declared at commit f70a121, after the clock-tree run of record 003.
 An RTL change after it needs a reason from a report, a review or a failing test.
