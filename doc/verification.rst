@@ -558,8 +558,8 @@ unchanged.
        corrected error from the operations just before it. Both counters read 0
        after the sweep and count from zero again.
 
-The twelve runs take 18.4 s of RTL simulation, against 1.6 s in 1.0, because of the
-two saturations. With the patched bench on the 1.0 RTL, the ``config``, ``errors``
+The twelve runs took 13.9 s of RTL simulation in the sign-off run of run 009,
+against 1.4 s for 1.0 in run 008, because of the two saturations. With the patched bench on the 1.0 RTL, the ``config``, ``errors``
 and ``reset_edge`` runs fail (for example ``config cycle=6466: expected
 value=00000006, observed 0000000d``), and the other nine pass.
 

@@ -175,7 +175,11 @@ Build from an empty folder
 A clone of e67a966, with build/ an empty link, ran ``make final`` at 8 threads in
 98 minutes. Its final.odb equals that of run 007 (SHA-256 76f820e3…) and its GDS
 that of release 1.0 (SHA-256 e9711241…). The clone was then brought to 8cc96e0,
-and ``make signoff`` built the ECO and ran both sign-offs side by side. Its ECO
+and ``make signoff`` built the ECO and ran both sign-offs side by side, in 2 hours
+49 minutes with the runs above on the same machine. The clone took commit 6286327
+(the 1.1 views) before its ECO sign-off began. Its first ``make signoff`` was the
+one that redid 1.0's synthesis (above), so 1.0's synthesis in this clone was run
+twice more and its date set back. Its ECO
 layout equals that of the second run above byte for byte: final.odb SHA-256
 9489d668…, final.gds SHA-256 e240ae69… (165,065,720 bytes), and the same DEF. The
 ``rebuilt`` check of its ``llc_tag_eco1`` run passed against views/eco1.
@@ -191,3 +195,11 @@ layout equals that of the second run above byte for byte: final.odb SHA-256
      - all eight pass
    * - ECO stage and its GDS at 8 threads
      - 54 minutes, with the 1.0 sign-off and a second sign-off run on the machine
+   * - ECO sign-off (``signoff run signoff/llc_tag_eco1.toml -j 7``)
+     - SIGNOFF FAIL: 30 passed, and ``record`` failed with ``runs/signoff.csv has
+       no row for llc_tag_eco1``, because the clone's checkout predates the
+       commit that recorded run 009's figures. Every figure but the RTL simulation
+       time equals run 009's.
+   * - ECO own checks (``make eco1-own-checks``)
+     - all pass: the eight of 1.0 and the spare distance (worst 19.98 um, 1.22%),
+       with the same figures as on the second run's layout

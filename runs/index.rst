@@ -202,7 +202,8 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 009
    * - both releases from an empty folder
      - e67a966 for 1.0, 8cc96e0 for the ECO
-     - GDS of both, whole sign-off of both side by side
+     - GDS of both, whole sign-off of both side by side: 1.0 SIGNOFF PASS; 1.1
+       30 passed, ``record`` failed on a checkout older than the record
      - +39.5 and +41.0 (sign-off)
      - 0
      - +8.7 and +8.1 (sign-off, FF)
