@@ -29,6 +29,8 @@ the ECO stage and runs/009_eco1.rst its run.
    * - Sign-off verdict
      - SIGNOFF PASS, 30 checks passed (``signoff run signoff/llc_tag_eco1.toml
        --record``, run 009)
+   * - Release bars (``signoff run signoff/llc_tag_eco1.toml --release``)
+     - SIGNOFF PASS, 31 checks passed, on commit 89db82d (runs/009)
    * - Project's own checks (``make eco1-own-checks``)
      - all nine pass, the spare distance included
    * - Rows left in ``signoff/pending``

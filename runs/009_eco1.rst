@@ -203,3 +203,21 @@ layout equals that of the second run above byte for byte: final.odb SHA-256
    * - ECO own checks (``make eco1-own-checks``)
      - all pass: the eight of 1.0 and the spare distance (worst 19.98 um, 1.22%),
        with the same figures as on the second run's layout
+
+Release run
+-----------
+
+``signoff run signoff/llc_tag_eco1.toml -j 8 --release`` on commit 89db82d, whose
+README names release 1.1, on the layout of the second run:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  frozen       7 of 7 items passed, 554 s
+   PASS  slack        36 of 36 items passed, 2226 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS llc_tag_eco1: 31 passed; not applicable: antenna, levels, faults
+
+It took 78 minutes. ``record`` compared the run's figures with the rows that the
+recorded run wrote to runs/signoff.csv. Nothing was open.

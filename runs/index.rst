@@ -200,6 +200,16 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 0 routing violations, deck passed on 233 windows
      - 4,624 cells, 1,172 added, 367 removed
      - 009
+   * - release run of 1.1
+     - 89db82d (release 1.1)
+     - whole sign-off of ``llc_tag_eco1`` with the release bars, SIGNOFF PASS
+     - +41.0 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 routing violations, deck passed on 233 windows
+     - 4,624 cells
+     - 009
    * - both releases from an empty folder
      - e67a966 for 1.0, 8cc96e0 for the ECO
      - GDS of both, whole sign-off of both side by side: 1.0 SIGNOFF PASS; 1.1

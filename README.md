@@ -17,15 +17,20 @@ enlarged.
 
 ## Status
 
-Release 1.1 of `llc_tag` is the commit whose README first names it, made as an ECO
-on the routed 1.0 layout. A CONFIG write to SAMPLE_SKIPS or ERROR_COUNTS now clears
+Release 1.1 of `llc_tag` is commit 89db82d, made as an ECO on the routed 1.0
+layout. A CONFIG write to SAMPLE_SKIPS or ERROR_COUNTS now clears
 that counter and returns the value before the write, and 57 islands of spare cells
 (1.22% of cell area) are designed in for later metal-only fixes. The ECO copied 545
 gates from the patched netlist, removed 367, moved and resized no 1.0 cell, and
 rerouted 2,849 nets. Its whole sign-off run (`signoff run
 signoff/llc_tag_eco1.toml --record`, runs/009) ended **SIGNOFF PASS** with 30 checks
-passed, the `[frozen]` table included, and every own check passes on the ECO layout,
-the spare distance included. doc/release.rst gives the hand-off files of 1.1, with
+passed, the `[frozen]` table included, and the release run on commit 89db82d
+(`signoff run signoff/llc_tag_eco1.toml --release`) ended **SIGNOFF PASS** with 31,
+the committed 1.1 views and the recorded figures included. Every own check passes on
+the ECO layout, the spare distance included. In a build from an empty folder the ECO
+layout came out equal byte for byte; its sign-off there passed 30 checks and failed
+only `record`, because that checkout predated the commit that recorded the figures
+(runs/009). doc/release.rst gives the hand-off files of 1.1, with
 the GDS (165,065,720 bytes, SHA-256 e240ae69…).
 
 Release 1.0 (commit 8cbaddb) stays buildable and signed off at this commit: a build
