@@ -178,8 +178,10 @@ that of release 1.0 (SHA-256 e9711241…). The clone was then brought to 8cc96e0
 and ``make signoff`` built the ECO and ran both sign-offs side by side, in 2 hours
 49 minutes with the runs above on the same machine. The clone took commit 6286327
 (the 1.1 views) before its ECO sign-off began. Its first ``make signoff`` was the
-one that redid 1.0's synthesis (above), so 1.0's synthesis in this clone was run
-twice more and its date set back. Its ECO
+one that redid 1.0's synthesis (above). Two more ``make eco1`` runs in the clone,
+made to find the cause and stopped within a minute, removed the result again, so
+1.0's synthesis was run by hand three times, each time with SHA-1 bcd377cf…, and
+its date set back before ``make signoff`` at 8cc96e0. Its ECO
 layout equals that of the second run above byte for byte: final.odb SHA-256
 9489d668…, final.gds SHA-256 e240ae69… (165,065,720 bytes), and the same DEF. The
 ``rebuilt`` check of its ``llc_tag_eco1`` run passed against views/eco1.

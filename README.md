@@ -33,8 +33,9 @@ only `record`, because that checkout predated the commit that recorded the figur
 (runs/009). doc/release.rst gives the hand-off files of 1.1, with
 the GDS (165,065,720 bytes, SHA-256 e240ae69…).
 
-Release 1.0 (commit 8cbaddb) stays buildable and signed off at this commit: a build
-of it from an empty folder reproduced its GDS byte for byte (SHA-256 e9711241…), and
+Release 1.0 (commit 8cbaddb) stays buildable and signed off, since its RTL, flow,
+constraints and configuration are unchanged at this commit: a build of it from an
+empty folder reproduced its GDS byte for byte (SHA-256 e9711241…), and
 its whole sign-off run on that build ended SIGNOFF PASS with 30 checks passed
 (runs/009). `signoff/pending` is empty. RTL freeze of 1.0 stands at commit f70a121,
 and the 1.1 change is kept as patches in `eco/eco1/`.
@@ -100,6 +101,12 @@ Nothing in sign-off. These weaknesses stand and are listed where they are checke
 - The worst slew is within 14.3 ps of its limit at FF in 1.0 (34.7 ps in 1.1,
   whose ECO rerouted that net), on the register scan enable, which slew repair
   still builds. Hold at FF has 8.7 ps in 1.0 and 8.1 ps in 1.1.
+- No single `make signoff` from an empty folder at the release commit has ended with
+  both configurations passing. The clean build's 1.0 layout and sign-off passed and
+  its ECO layout equals the signed-off one, but 1.0's synthesis result there was lost
+  to a faulty make chain (now fixed), was synthesized again with the same result and
+  had its date set back by hand, and its ECO sign-off predated the recorded figures
+  (runs/009).
 - In 1.1, no stimulus at the ports puts an event in the cycle of a counter clear,
   so those two branch arms are never taken, and the uncorrectable half of
   ERROR_COUNTS is cleared only from small counts (doc/verification.rst).
