@@ -11,10 +11,11 @@ ORFS_DIR ?= /opt/orfs/flow
 STAMP_DIR = $(FLOW_BUILD)/stamps
 stamp = $(foreach file,$(1),$(STAMP_DIR)$(abspath $(file)).sha1)
 
+# The new sum goes to a file of this shell's own, so that two makes checking one
+# stamp at once never read or move each other's half-written file.
 $(STAMP_DIR)/%.sha1: /% FORCE
 	@mkdir -p $(dir $@)
-	@sha1sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha1sum $< > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: FORCE
 FORCE:

@@ -148,17 +148,21 @@ package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench on the RTL of 1.0 and 1.1, flow through placement, early sign-off, floorplan check, and every own check on its bad input |
+| `make ci` | the test command: bench on the RTL of 1.0, 1.1 and 1.2, flow through placement, early sign-off, floorplan check, and every own check on its bad input, in two lanes side by side |
 | `make function` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, scan, floorplan, power grid and placement into `build/flow/` |
 | `make final` | clock tree, routing, fill, ECO stage and GDS |
 | `make views` | hand-off views into `build/views/` from the final layout |
 | `make views-commit` | copy the LEF and Liberty views into `views/`, which sign-off's `rebuilt` check compares |
-| `make signoff` | 1.0's layout, then side by side 1.0's views, sign-off and own checks, and the ECO, its views, sign-off and own checks (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make eco1` | the 1.1 ECO on the 1.0 final database, into `build/eco1/` (needs `make final`) |
+| `make signoff` | the layouts of 1.0, 1.1 and 1.2 in that order, each ECO on the one before, then the three sign-offs side by side, each with its views first and its own checks after (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make eco1` | the 1.1 ECO on the 1.0 final database, into `build/eco1/`, building 1.0 first where it is not up to date |
 | `make eco1-views`, `make eco1-views-commit` | hand-off views of 1.1, and their copy into `views/eco1/` |
 | `make function-eco1` | `signoff run signoff/llc_tag_eco1.toml --only lock,design,bench` on the patched sources |
 | `make eco1-own-checks` | the own checks and the spare distance on the ECO layout |
+| `make eco2` | the 1.2 metal-only ECO on the 1.1 final database, into `build/eco2/`, and the 1.1 GDS that its masks are compared with |
+| `make eco2-views`, `make eco2-views-commit` | hand-off views of 1.2, and their copy into `views/eco2/` |
+| `make function-eco2` | `signoff run signoff/llc_tag_eco2.toml --only lock,design,bench` on the sources patched for 1.1 and then for 1.2 |
+| `make eco2-own-checks` | the own checks, the spare distance and the changed masks on the 1.2 layout |
 | `make own-checks` | utilization, SLVT share, hold buffers, clock tree, idle power, scan shift, four-state reset, integration check on the views |
 | `make -f scripts/checks.mk own-check-cases` | each own check on its bad input in `tests/cases/`, which it must fail |
 | `make model` | both Murphi models, outside CI |
