@@ -16,7 +16,8 @@ CHECKS_PYTHON = cd $(CHECKS_ROOT) && set -o pipefail && timeout 7200 python3
 OWN_CHECKS := check-utilization check-slvt-share check-hold-buffer-share check-clock-tree \
 	check-idle-power check-scan-shift check-xprop-reset check-integration
 OWN_CHECK_CASES := case-utilization case-slvt-share case-hold-buffer-share case-clock-tree \
-	case-idle-power case-scan-shift case-xprop-reset case-integration case-spare-distance
+	case-idle-power case-scan-shift case-xprop-reset case-integration case-spare-distance \
+	case-spare-inputs case-masks case-register-changes
 
 .PHONY: own-checks own-check-cases checks-netlist $(OWN_CHECKS) $(OWN_CHECK_CASES)
 
@@ -51,6 +52,20 @@ check-clock-tree:
 check-spare-distance:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECKS_OPENROAD) scripts/check_spare_distance.tcl | tee $(CHECKS_BUILD)/spare_distance.log
+
+# Layers whose flattened shapes differ between two layouts, which are the masks
+# that a change costs. MASKS_EXPECTED names them (M1 V1 ... or layer/datatype,
+# or none). When it is empty, the layers are only listed.
+MASKS_BEFORE ?= $(CHECKS_ROOT)/build/eco1/final.gds
+MASKS_AFTER ?= $(CHECKS_ROOT)/build/eco2/final.gds
+MASKS_EXPECTED ?=
+MASKS_PYTHON = timeout 3600 $${PYTHON_EXE:-python3} scripts/check_masks.py --threads $(CHECKS_THREADS)
+
+.PHONY: check-masks
+check-masks:
+	@mkdir -p $(CHECKS_BUILD)
+	cd $(CHECKS_ROOT) && set -o pipefail && $(MASKS_PYTHON) $(MASKS_BEFORE) $(MASKS_AFTER) \
+		$(if $(MASKS_EXPECTED),--expect "$(MASKS_EXPECTED)") | tee $(CHECKS_BUILD)/masks.log
 
 # netlist of the latest database, with models of the kit's cells
 checks-netlist:
@@ -105,12 +120,40 @@ case-hold-buffer-share:
 	cd $(CHECKS_ROOT) && CHECK_DB=tests/cases/hold_buffers_heavy.def $(CHECKS_CASE_OPENROAD) scripts/check_hold_buffers.tcl | tee $(CHECKS_CASE_LOG)
 	grep -qx 'hold_buffer_share: FAIL' $(CHECKS_CASE_LOG)
 
+# A DEF carries no dont_touch, so the far case also fails on the marks.
 case-spare-distance:
 	@mkdir -p $(CHECKS_BUILD)/cases
 	cd $(CHECKS_ROOT) && CHECK_DB=tests/cases/spare_distance_far.def SPARE_TABLE=$(CHECKS_BUILD)/cases/spare_islands.rst \
 		$(CHECKS_CASE_OPENROAD) scripts/check_spare_distance.tcl | tee $(CHECKS_CASE_LOG)
 	grep -qx 'spare_distance: FAIL' $(CHECKS_CASE_LOG)
 	grep -qx 'spare_distance: 1 cells over 30 um' $(CHECKS_CASE_LOG)
+	grep -qx 'spare_distance: 3 spare cells or tie nets without dont_touch' $(CHECKS_CASE_LOG)
+
+# A used NAND2 spare with input B on no net. The DEF is marked dont_touch as
+# the ECO database is, checked as drawn, which must fail on that input only,
+# and again with B put back on its tie net, which must pass.
+SPARE_CASE = $(CHECKS_BUILD)/cases/spare_input_floating
+SPARE_CASE_CHECK = cd $(CHECKS_ROOT) && CHECK_DB=$(1) SPARE_TABLE=$(SPARE_CASE).rst \
+	$(CHECKS_CASE_OPENROAD) scripts/check_spare_distance.tcl
+
+case-spare-inputs:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	cd $(CHECKS_ROOT) && SPARE_CASE_DEF=tests/cases/spare_input_floating.def SPARE_CASE_DB=$(SPARE_CASE).odb \
+		$(CHECKS_CASE_OPENROAD) tests/cases/spare_marks.tcl > $(SPARE_CASE)_marks.log
+	$(call SPARE_CASE_CHECK,$(SPARE_CASE).odb) | tee $(CHECKS_CASE_LOG)
+	grep -qx 'spare_distance: FAIL' $(CHECKS_CASE_LOG)
+	grep -qx 'spare_distance:   input B of spare_01_nand2_1 has no net' $(CHECKS_CASE_LOG)
+	grep -qx 'spare_distance: 2 of 3 spares used (inv 1 of 2, nand2 1 of 1)' $(CHECKS_CASE_LOG)
+	grep -qx 'spare_distance: 1 of 2 islands hold a free spare and count for reach' $(CHECKS_CASE_LOG)
+	grep -qx 'spare_distance: worst distance 25.12 um, cell flop_5' $(CHECKS_CASE_LOG)
+	grep -qx 'spare_distance: dont_touch on every spare cell and tie net' $(CHECKS_CASE_LOG)
+	sed 's/( spare_01_inv_1 A ) ;/( spare_01_inv_1 A ) ( spare_01_nand2_1 B ) ;/' \
+		$(CHECKS_ROOT)/tests/cases/spare_input_floating.def > $(SPARE_CASE)_tied.def
+	grep -q 'spare_01_nand2_1 B' $(SPARE_CASE)_tied.def
+	cd $(CHECKS_ROOT) && SPARE_CASE_DEF=$(SPARE_CASE)_tied.def SPARE_CASE_DB=$(SPARE_CASE)_tied.odb \
+		$(CHECKS_CASE_OPENROAD) tests/cases/spare_marks.tcl > $(SPARE_CASE)_tied_marks.log
+	$(call SPARE_CASE_CHECK,$(SPARE_CASE)_tied.odb) | tee $(CHECKS_BUILD)/cases/$@_tied.log
+	grep -qx 'spare_distance: PASS' $(CHECKS_BUILD)/cases/$@_tied.log
 
 case-clock-tree:
 	@mkdir -p $(CHECKS_BUILD)/cases
@@ -170,3 +213,40 @@ case-integration:
 		$(CHECKS_CASE_OPENROAD) scripts/check_integration.tcl | tee $(CHECKS_BUILD)/cases/$@_slow_fast.log
 	grep -qx 'integration: FAIL' $(CHECKS_BUILD)/cases/$@_slow_fast.log
 	grep -q '^FAIL corners: ' $(CHECKS_BUILD)/cases/$@_slow_fast.log
+
+# Two layouts in GDS2 text that differ in M3 only, and a copy of the second
+# cut short. A wrong list must fail, the right one pass, and the cut file stop
+# the check as unreadable.
+MASKS_CASE = cd $(CHECKS_ROOT) && timeout 600 $${PYTHON_EXE:-python3} scripts/check_masks.py tests/cases/masks_before.gds.txt
+MASKS_CASE_LOG = $(CHECKS_BUILD)/cases/case-masks
+
+case-masks:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	$(MASKS_CASE) tests/cases/masks_after.gds.txt | tee $(MASKS_CASE_LOG)_list.log; test $${PIPESTATUS[0]} -eq 0
+	grep -qx 'masks: changed M3' $(MASKS_CASE_LOG)_list.log
+	$(MASKS_CASE) tests/cases/masks_after.gds.txt --expect "M2 M3" | tee $(MASKS_CASE_LOG)_wrong.log; test $${PIPESTATUS[0]} -eq 1
+	grep -qx 'masks: FAIL' $(MASKS_CASE_LOG)_wrong.log
+	grep -qx 'masks: expected but unchanged M2' $(MASKS_CASE_LOG)_wrong.log
+	$(MASKS_CASE) tests/cases/masks_after.gds.txt --expect M3 | tee $(MASKS_CASE_LOG)_right.log; test $${PIPESTATUS[0]} -eq 0
+	grep -qx 'masks: PASS' $(MASKS_CASE_LOG)_right.log
+	head -n 60 $(CHECKS_ROOT)/tests/cases/masks_after.gds.txt > $(CHECKS_BUILD)/cases/masks_cut.gds.txt
+	$(MASKS_CASE) $(CHECKS_BUILD)/cases/masks_cut.gds.txt | tee $(MASKS_CASE_LOG)_cut.log; test $${PIPESTATUS[0]} -eq 2
+	grep -qx 'masks: FAIL (cannot run)' $(MASKS_CASE_LOG)_cut.log
+
+# Two small netlists that differ in one register's next state (flag): the
+# comparison must name exactly that register, and nothing on two equal ones.
+REGISTER_CHANGES = cd $(CHECKS_ROOT) && set -o pipefail && timeout 600 python3 eco/eco2/register_changes.py
+
+case-register-changes:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	$(REGISTER_CHANGES) tests/cases/register_changes_base.v tests/cases/register_changes_flag_changed.v --expect /dev/null \
+		--output $(CHECKS_BUILD)/cases/register_changes.txt --folder $(CHECKS_BUILD)/cases/register_changes \
+		| tee $(CHECKS_CASE_LOG); test $${PIPESTATUS[0]} -ne 0 || test 1 -eq 0
+	grep -qx 'register_changes: FAIL' $(CHECKS_CASE_LOG)
+	grep -qx 'register_changes: changed but not expected: flag' $(CHECKS_CASE_LOG)
+	test "$$(grep -c '^changed ' $(CHECKS_BUILD)/cases/register_changes.txt)" = 1
+	$(REGISTER_CHANGES) tests/cases/register_changes_base.v tests/cases/register_changes_base.v --expect /dev/null \
+		--output $(CHECKS_BUILD)/cases/register_changes_same.txt --folder $(CHECKS_BUILD)/cases/register_changes_same \
+		| tee $(CHECKS_BUILD)/cases/$@_same.log
+	grep -qx 'register_changes: PASS' $(CHECKS_BUILD)/cases/$@_same.log
+	grep -qx 'register_changes: 0 changed, 3 unchanged, 0 undecided' $(CHECKS_BUILD)/cases/$@_same.log
