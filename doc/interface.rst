@@ -330,7 +330,7 @@ gives the outcome. "Dirty" is bit 2 of the hit way's state.
    * - READ_UNIQUE
      - hit
      - dirty bit kept, 10 below it
-     - 3 if dead, else 0
+     - 0 (3 if dead in releases 1.0 and 1.1)
      - READ
      - none
    * - WRITEBACK
@@ -382,6 +382,21 @@ A fill is handled in this order:
 If every way is poisoned, the fill installs nothing and only the error report goes
 out.
 
+Dead marking and corrected write-back (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A READ_UNIQUE hands its line to one core, which will write it, so from release 1.2
+a READ_UNIQUE hit takes age 0 whatever the dead verdict. A READ hit still takes age
+3 when the verdict is dead. The response's dead field carries the predictor's
+verdict for every request, as before. An operation of the same set accepted two or
+four cycles later sees the new age.
+
+From release 1.2, a dead hit way is written back when its entry changes or was
+corrected. In releases 1.0 and 1.1 a dead READ or READ_UNIQUE hit on a corrected
+way that already holds its new state at age 3 is not written, so the error stays in
+the macro and ERROR_COUNTS counts it again at the next read of the set from the
+macros. This is an erratum of 1.0 and 1.1.
+
 Predictor verdict
 -----------------
 
@@ -418,8 +433,9 @@ follows from the sum and the registers below, all compares signed:
 - dead is 1 when the predictor and dead enables are set and the sum is at least
   DEAD_THRESHOLD.
 
-Only a READ or READ_UNIQUE hit uses the dead verdict. The block never uses the
-bypass and insertion age of a request itself; they reach it again in the fill.
+Only a READ hit uses the dead verdict (a READ or READ_UNIQUE hit in releases 1.0
+and 1.1). The block never uses the bypass and insertion age of a request itself;
+they reach it again in the fill.
 
 Sampler and training
 --------------------
