@@ -229,3 +229,61 @@ after a CONFIG, the next acceptance is at E6, so every event of an older operati
 is counted before the CONFIG reads the counters in S4, and the response carries the
 value before the clear. This rests on the pipeline table, so the testbench shows it
 (``config`` and ``errors`` runs, doc/verification.rst).
+
+Release 1.2 plan
+----------------
+
+The plan for release 1.2 (doc/eco2.rst) was reviewed in the same way before the
+ECO was written. Four findings changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The new term changes the next state of about 141 registers, the write
+       data, write enable and injection flag of every way among them. A patch
+       made by copying the changed registers' cones from a resynthesised netlist,
+       as in 1.1, needs far more gates than the 570 spares.
+     - serious
+     - The patch point is taken from the RTL: a new net for the dead verdict
+       ANDed with "opcode is READ" takes every load of the verdict but the
+       response bit, and each way's dead-hit enable takes the way's corrected
+       flag, 21 spares in all. The netlist comparison only lists the registers
+       that change.
+     - sign-off ``equiv`` of ``llc_tag_eco2``, and ``make
+       eco2-register-changes`` (141 registers, against
+       ``eco/eco2/registers_changed.txt``), runs/010
+   * - M2
+     - Spares and tie nets are dont_touch, so the first edit stops with an ODB
+       error. A spare input taken off its tie net and left without a net passes
+       ``equiv``, which reads it as 0, and floats in silicon.
+     - serious
+     - The stage lifts dont_touch from the chosen spare and its tie net for the
+       edit and restores it. Unused inputs stay on the tie net.
+     - the ECO stage's log, ``check-spare-distance`` on the 1.2 layout (marks,
+       tie connections), and sign-off ``structure`` and ``lvs`` of
+       ``llc_tag_eco2`` (runs/010)
+   * - M3
+     - A dead READ hit on a corrected way whose entry already holds its new state
+       at age 3 is not written back, so the corrected error stays in the macro and
+       is counted again at the next read. This is a fault of 1.0 and 1.1.
+     - serious
+     - The dead-hit write enable of a way includes its corrected flag in 1.2. 1.0
+       and 1.1 stay as released, with an erratum.
+     - the testbench case that fails on the 1.1 RTL and passes on 1.2
+       (doc/verification.rst), and the erratum in README.md and doc/release.rst
+   * - M4
+     - ``make signoff`` built 1.0 and then ran each release's branch side by side.
+       A 1.2 branch would find no 1.1 database, or build it a second time in the
+       same folder beside the 1.1 branch.
+     - serious
+     - ``make signoff`` builds the databases in order (1.0, 1.1, 1.2) and then runs
+       the three sign-offs side by side, each at a pinned thread count.
+     - one ``make signoff`` from an empty build folder at the release commit,
+       not yet run; runs/010 gives the order as tried with stand-in tools

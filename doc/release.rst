@@ -1,6 +1,131 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is not yet released: its sign-off has the open items below. It changes
+release 1.1 by one metal-only ECO. A READ_UNIQUE hit no longer
+takes the dead verdict, so a line that a core owns is not made the next victim,
+and a dead hit way is written back when its entry was corrected
+(doc/interface.rst, "Dead marking and corrected write-back (release 1.2)"). The
+logic is built from 21 of the spare cells that 1.1 designed in. No cell was added,
+removed, moved or resized, the fill is that of 1.1, and only M1 to M4 and the vias
+between them changed. doc/eco2.rst gives the ECO stage and runs/010_eco2.rst its
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - RTL and bench change
+     - ``eco/eco2/rtl.patch`` and ``eco/eco2/testbench.patch``, after those of
+       ``eco/eco1/``
+   * - Start database
+     - the 1.1 final database (SHA-256 9489d668…)
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - Spares used
+     - 21 of 570: 15 NAND2, 3 NOR2, 2 BUF and 1 INV, in islands 20, 21, 33, 34,
+       35, 47, 48 and 49
+   * - Nets rerouted
+     - 50 (sign-off figure ``nets_rerouted``)
+   * - Masks changed
+     - M1, V1, M2, V2, M3, V3 and M4 (``check-masks`` against the 1.1 GDS)
+   * - Sign-off verdict
+     - SIGNOFF FAIL, 28 checks passed; ``routing`` and ``drc`` failed on 20
+       corner-to-corner spacing misses on M2 and M3, listed in ``signoff/pending``
+       (``signoff run signoff/llc_tag_eco2.toml --record``, run 010)
+   * - Release bars (``signoff run signoff/llc_tag_eco2.toml --release``)
+     - not run, because the whole run has open items
+   * - Project's own checks (``make eco2-own-checks``)
+     - all twelve pass: the eight of 1.0, the spare distance, the changed masks and
+       the register changes
+   * - Rows left in ``signoff/pending``
+     - three, for the spacing misses
+
+Erratum of 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 and 1.1, a dead READ or READ_UNIQUE hit on a way whose entry was
+corrected on the read, and which already holds its new state at age 3, is not
+written back. The single-bit error stays in the macro, the next read of the set
+from the macros corrects it again, and ERROR_COUNTS counts the one error twice. The
+data returned is always correct. The case is a one-bit error planted in way 0, line
+L filled there as SHARED_CLEAN at insertion age 3, DEAD_THRESHOLD set to -256, and a
+READ of L six or more cycles later: the response shows a hit, corrected and dead,
+and a second read six cycles after that shows corrected again. The bench of 1.2
+holds it (``errors`` run, doc/verification.rst) and fails on the 1.1 RTL. Releases
+1.0 and 1.1 stay as released, and 1.2 mends it.
+
+Hand-off files of 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-views`` writes them into ``build/eco2/views/`` by the rules of 1.0's
+views. The LEF and the three Liberty views are committed in ``views/eco2/``, and
+signoff/llc_tag_eco2.toml compares them under ``[[rebuilt]]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Path
+   * - Layout (GDS), 165,178,942 bytes, SHA-256
+       887ccd680378efd322a7d3fad7b2111922f3f453036f3bbb3529580e29c7dbc1
+     - ``build/eco2/views/llc_tag.gds``, a copy of ``build/eco2/final.gds``
+   * - Abstract and Liberty, committed
+     - ``views/eco2/llc_tag.lef``, ``views/eco2/llc_tag_ss.lib``,
+       ``views/eco2/llc_tag_tt.lib``, ``views/eco2/llc_tag_ff.lib``
+   * - Final netlist, parasitics, constraints and scan chain order
+     - ``build/eco2/views/llc_tag.v``, ``llc_tag.spef``, ``llc_tag_func.sdc``,
+       ``llc_tag_shift.sdc``, ``llc_tag_scan_chains.txt``
+   * - Sign-off report
+     - ``build/signoff/llc_tag_eco2/report.json``
+   * - Spare islands, with the spares used
+     - doc/spare_islands.rst
+
+Rebuilding the three releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds 1.0 (``make final``), then 1.1 from it (``make eco1``), then
+1.2 from that (``make eco2``), one at a time, and only then runs the three
+sign-offs side by side at 5 threads each, each with its views before and its own
+checks after. Every OpenROAD stage runs at 8 threads. A failed build stops the run
+before any sign-off starts.
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` holds three rows. The weaknesses of 1.0 and 1.1 stand. These
+are new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - ``routing`` and ``drc`` find 20 corner-to-corner spacing misses (20 nm) on
+       M2 and M3 between new and held wires
+     - The stage holds every other net as special wiring, against which the
+       router checks no corner spacing. Held vias copied as rectangles gave 29
+       misses. A route with the neighbours regular on M1 to M4, or a checked
+       repair pass, is still to be made.
+   * - No ``make signoff`` from an empty build folder has yet rebuilt 1.0, 1.1 and
+       1.2 in one run
+     - The ordered rules were tried with stand-in tools only (runs/010). The run
+       takes five hours or more and is the next step.
+   * - The 1.2 layout was built by the stage script run by hand, on a copy of
+       the 1.1 database equal to the released one
+     - The make rules run the same script on the same database. Two runs by hand
+       gave the same database and DEF byte for byte.
+   * - No mutant of the sign-off draw falls in the new logic
+     - The draw is the command's. The two changes were each taken out by hand, and
+       the bench failed both times (doc/verification.rst).
+   * - Ages are not seen at the ports
+     - The bench shows them through later victims and through where an armed
+       injection lands.
+
 Release 1.1
 -----------
 

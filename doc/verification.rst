@@ -572,3 +572,75 @@ of 30 and 18 of 20. The one mutant drawn in the clear (``clear_skips`` stuck at 
 is caught, and the survivors are mutants 8, 9, 92 and 104 of 1.0. The uncorrectable
 half of ERROR_COUNTS is cleared only from small counts, because saturating it too
 would take another 525,000 cycles.
+
+Release 1.2: dead marking and corrected write-back
+--------------------------------------------------
+
+``eco/eco2/testbench.patch`` gives the model and the testbench the behaviour of
+release 1.2, and ``make eco2-sources`` applies it after the patches of 1.1 to a copy
+under ``build/eco2/src/``. In the model a READ_UNIQUE hit takes age 0 whatever the
+verdict. The model already wrote back every corrected way, so the erratum of 1.0 and
+1.1 was never seen: no earlier case made a dead hit on a corrected way at age 3
+with its state unchanged. The new cases are appended to two runs, each in sets of
+its own, so the 1.1 stimulus and every figure of the bench are unchanged.
+
+Ages are not seen at the ports. A case shows an age through the victim of a later
+fill to the full set, and a write that changes nothing through where an armed
+injection lands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases added
+   * - ``forward``
+     - With DEAD_THRESHOLD at -256, a dead READ_UNIQUE hit on each way in turn,
+       then a fill 2, 4 or 6 cycles later (the last from the macros): the victim
+       is way 0, or way 1 when the hit was on way 0. A READ_UNIQUE and a dead READ
+       in one set, with fills 2 and 4 cycles after the READ: the READ's way is the
+       victim. A READ then a READ_UNIQUE two cycles later, fill at four. A
+       READ_UNIQUE on a way left at age 3 by an earlier dead READ is written to
+       age 0. Exclusive lines inserted at age 3, where a READ_UNIQUE changes only
+       the age. With the dead or the predictor enable clear nothing changes. Every
+       round checks the response's dead bit.
+   * - ``errors``
+     - For every way, a one-bit error planted by the fill, the line installed at
+       age 3 as SHARED_CLEAN or SHARED_DIRTY, a dead READ six cycles later (hit,
+       corrected and dead), and a second read six cycles after that, which must
+       find no error; ERROR_COUNTS must read 14. The same with exclusive lines and
+       READ_UNIQUE. A dead READ_UNIQUE on an exclusive line at age 0 changes
+       nothing, so an armed injection must stay for the next WRITEBACK.
+
+With the patched bench on the 1.1 RTL, the ``forward``, ``errors`` and ``train`` runs
+fail and the other nine pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First failing line on the 1.1 RTL
+   * - Dead READ_UNIQUE on each way (``forward``)
+     - ``cycle=7520: victim mismatch``: the READ_UNIQUE's own way 0 leaves, where
+       way 1 is expected
+   * - READ_UNIQUE and dead READ in one set, with forwarding
+     - ``cycle=9046``, ``9168``, ``9284`` and ``9392``: the READ_UNIQUE's way
+       leaves, where the READ's is expected
+   * - READ_UNIQUE on a way at age 3
+     - ``cycle=9512``: way 4 leaves, where way 0 is expected
+   * - Dead READ on a corrected way at age 3 (``errors``)
+     - ``cycle=547708: response mismatch``: the second read shows ``corr=1``, and
+       ERROR_COUNTS reads 00000029 where 0000000e is expected
+   * - Dead READ_UNIQUE on a corrected exclusive way
+     - ``cycle=548114``, the same form
+   * - Armed injection after an unchanged way
+     - ``cycle=548548``: the 1.1 RTL writes age 3 and takes the injection
+   * - Random traffic (``train``)
+     - ``cycle=6068: victim mismatch`` after a dead READ_UNIQUE
+
+The enable-clear rounds and the response's dead bit pass on 1.1 too, because 1.2
+does not change them. The dead READ victim checks fail on 1.1 only through the
+READ_UNIQUE on a lower way that each is paired with. Bench runs with only one of the
+two changes applied to the RTL fail as well: with only the corrected term,
+``forward``, ``train`` and two checks of ``errors`` fail, and with only the age
+change, the M3 READ pass fails. The RTL simulation of the twelve runs took 14.6 s in
+a bench-only run of the sign-off command.

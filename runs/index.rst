@@ -221,6 +221,26 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 0 routing violations in both
      - both layouts equal to those above byte for byte
      - 009
+   * - ECO 2, first layout (19 spares)
+     - 1.1 RTL with eco/eco2/rtl.patch, stage script before 691381c
+     - ECO stage to GDS; logic, timing, layout and deck checks of ``llc_tag_eco2``
+     - +40.1 (stage's own report)
+     - 0
+     - +8.1 (stage, FF)
+     - 0
+     - 0 router violations; sign-off ``routing`` 26 and deck 23 spacing misses; 17 slew misses
+     - 0 cells added, 19 spares used
+     - 010
+   * - ECO 2, third layout (21 spares, patches held)
+     - 1.1 RTL with eco/eco2/rtl.patch, 691381c
+     - GDS, views, whole sign-off of ``llc_tag_eco2``, SIGNOFF FAIL (28 passed)
+     - +40.1 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 router violations; 20 corner spacing misses in ``routing`` and ``drc``
+     - 0 cells added, 21 spares used, 50 nets rerouted
+     - 010
 
 RTL freeze is declared at commit f70a121, after the clock-tree run of record 003.
 An RTL change after it needs a reason from a report, a review or a failing test.

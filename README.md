@@ -11,50 +11,74 @@ standard cells and 23 SRAM macros, and handed over as a hard block.
 
 The picture is the routed and filled layout of run 007 (RTL commit f70a121, flow
 commit 449111b), built by `make signoff` from an empty build folder; macros in red,
-logic in blue, fill and taps in grey. It is drawn by `scripts/layout_picture.py`. doc/layout_eco1.png shows the 1.1
-layout, with the ECO's gates in yellow and the spare islands in green, drawn
-enlarged.
+logic in blue, fill and taps in grey. It is drawn by `scripts/layout_picture.py`.
+doc/layout_eco1.png shows the 1.1 layout, with the ECO's gates in yellow and the
+spare islands in green, drawn enlarged, and doc/layout_eco2.png the 1.2 layout, with
+the rerouted nets in magenta, the spares used in yellow and the free ones in green.
 
 ## Status
 
-Release 1.1 of `llc_tag` is commit 89db82d, made as an ECO on the routed 1.0
-layout. A CONFIG write to SAMPLE_SKIPS or ERROR_COUNTS now clears
-that counter and returns the value before the write, and 57 islands of spare cells
-(1.22% of cell area) are designed in for later metal-only fixes. The ECO copied 545
-gates from the patched netlist, removed 367, moved and resized no 1.0 cell, and
-rerouted 2,849 nets. Its whole sign-off run (`signoff run
-signoff/llc_tag_eco1.toml --record`, runs/009) ended **SIGNOFF PASS** with 30 checks
-passed, the `[frozen]` table included, and the release run on commit 89db82d
-(`signoff run signoff/llc_tag_eco1.toml --release`) ended **SIGNOFF PASS** with 31,
-the committed 1.1 views and the recorded figures included. Every own check passes on
-the ECO layout, the spare distance included. In a build from an empty folder the ECO
-layout came out equal byte for byte; its sign-off there passed 30 checks and failed
-only `record`, because that checkout predated the commit that recorded the figures
-(runs/009). doc/release.rst gives the hand-off files of 1.1, with
-the GDS (165,065,720 bytes, SHA-256 e240ae69…).
+Release 1.2 of `llc_tag` is made as a metal-only ECO on the routed 1.1 layout
+(doc/eco2.rst, runs/010). A READ_UNIQUE hit now keeps age 0 whatever the dead
+verdict, and a dead hit way is written back when its entry was corrected
+(doc/interface.rst). The logic is built from 21 of the 570 spare cells that 1.1
+designed in. No cell was added, removed, moved or resized, the fill is that of 1.1,
+50 nets were rerouted on M2 to M4, and the masks that change are M1, V1, M2,
+V2, M3, V3 and M4. **Release 1.2 is not signed off.** Its whole sign-off run (`signoff run
+signoff/llc_tag_eco2.toml --record`, runs/010) ended SIGNOFF FAIL with 28 checks
+passed, the `[frozen]` table with `base_layers` and every layer from V4 to M9
+included, `equiv`, `bench`, `coverage`, `mutants`, `slack`, `electrical` and
+`lvs` among them. `routing` and `drc` failed on 20 corner-to-corner spacing misses
+(20 nm on M2 and M3) between the new wires and held ones, which the router does not
+check against held wiring; they stand in `signoff/pending`. Every own check passes
+on the 1.2 layout. The figures below are from that run and from `make
+eco2-own-checks`, on the layout that the stage script of this commit builds
+(runs/010), whose GDS has 165,178,942 bytes (SHA-256 887ccd68…).
 
-Release 1.0 (commit 8cbaddb) stays buildable and signed off, since its RTL, flow,
-constraints and configuration are unchanged at this commit: a build of it from an
-empty folder reproduced its GDS byte for byte (SHA-256 e9711241…), and
-its whole sign-off run on that build ended SIGNOFF PASS with 30 checks passed
-(runs/009). `signoff/pending` is empty. RTL freeze of 1.0 stands at commit f70a121,
-and the 1.1 change is kept as patches in `eco/eco1/`.
+Erratum of releases 1.0 and 1.1: a dead READ or READ_UNIQUE hit on a way whose
+entry was corrected on the read, and which already holds its new state at age 3, is
+not written back, so ERROR_COUNTS counts the one error again at the next read of
+the set from the macros. The data returned is correct. The 1.2 bench holds the case
+(doc/release.rst) and fails on the 1.1 RTL. 1.0 and 1.1 stay as released.
 
-| Figure | 1.0 (run 008) | 1.1 (run 009) |
+Release 1.1 (commit 89db82d) and release 1.0 (commit 8cbaddb) stay buildable and
+signed off: their RTL, flow, ECO stage, constraints and configurations are
+unchanged at this commit. The 1.1 ECO added a CONFIG write that clears
+SAMPLE_SKIPS or ERROR_COUNTS and the 57 spare islands, and its release run passed
+with 31 checks (runs/009). `signoff/pending` holds only the three rows of the 1.2
+spacing misses. RTL freeze of 1.0 stands at
+commit f70a121, and the changes of 1.1 and 1.2 are kept as patches in `eco/eco1/`
+and `eco/eco2/`.
+
+| Figure | 1.1 (run 009) | 1.2 (run 010) |
 |---|---|---|
-| Setup, `func`, SS / TT / FF | +39.5 / +172.9 / +228.9 ps | +41.0 / +171.1 / +226.8 ps |
-| Hold, SS / TT / FF | +21.2 / +14.5 / +8.7 ps | +21.7 / +14.9 / +8.1 ps |
-| Worst slew at FF (limit 320 ps) | 305.7 ps | 285.3 ps |
-| Clock insertion and skew (own check) | 336.8 ps, 63.1 ps | 337.6 ps, 64.0 ps |
-| Cells placed, cell area | 29,943, 4,551.8 um2 | 30,748, 4,623.5 um2 |
-| Power, IR drop | 144.15 mW, 2.17% | 144.15 mW, 2.17% |
-| SLVT share, hold-buffer share, idle power | 12.21%, 5.53%, 12.60% | 12.06%, 5.44%, 12.64% |
+| Setup, `func`, SS / TT / FF | +41.0 / +171.1 / +226.8 ps | +40.1 / +171.2 / +226.6 ps |
+| Setup, `shift`, SS / TT / FF | +6,991.0 / +7,133.4 / +7,204.4 ps | +6,990.1 / +7,133.5 / +7,204.2 ps |
+| Hold, `func`, SS / TT / FF | +21.7 / +14.9 / +8.1 ps | +21.7 / +14.9 / +8.1 ps |
+| Hold, `shift`, SS / TT / FF | +21.7 / +14.9 / +8.1 ps | +21.7 / +14.9 / +8.1 ps |
+| Worst slew, FF (limit 320 ps) | wire6034/A 0.2853 ns | wire6034/A 0.2853 ns |
+| Clock latency, skew and port skew (sign-off `clocks`) | 293.5, 60.6 and 36.0 ps | 293.5, 60.6 and 36.1 ps |
+| Clock insertion and skew (`check-clock-tree`) | 337.6 ps, 64.0 ps | 337.6 ps, 64.1 ps |
+| Static IR drop | 2.17% (15.2 mV) | 2.17% (15.2 mV) |
+| Power, workload | 144.15 mW | 144.15 mW |
+| Cells after synthesis (`synth_cells`) | 25,042 | 24,983 |
+| Cells placed, cell area | 30,748, 4,623.5 um2 | 30,748, 4,623.5 um2 |
+| Wire length, vias | 495,637 um, 332,817 | 496,701 um, 333,814 |
+| Utilization (sign-off `placement`) | 54.12% | 54.12% |
+| SLVT share, hold-buffer share, idle power share | 12.06%, 5.44%, 12.64% | 12.06%, 5.44%, 12.64% |
+| Spare islands holding a free spare, worst distance | 57, 20.0 um | 57, 20.0 um; 21 of 570 spares used |
+| Cells added, removed, resized, moved | 1,172, 367, 0, 0 | 0, 0, 0, 0 |
+| Nets rerouted | 2,849 | 50 |
+| RTL simulation of the twelve runs | 13.9 s | 11.6 s |
+| Coverage, lines and branches | 100.0%, 99.1% | 100.0%, 99.1% |
+| Mutants caught, all and control | 93.3%, 90.0% | 93.3%, 90.0% |
 
 The table of targets below gives the figures of release 1.0, from its release run,
 which gave every figure of the recorded run again, and from `make own-checks` on the
 same build (runs/007 and runs/008). The hand-off views in `views/` were written from
-that layout by `make views`, and those of 1.1 in `views/eco1/` from the ECO layout.
-runs/009 gives every 1.1 figure against 1.0.
+that layout by `make views`, those of 1.1 in `views/eco1/` and those of 1.2 in
+`views/eco2/` from the ECO layouts. runs/009 gives every 1.1 figure against 1.0,
+and runs/010 every 1.2 figure against 1.1.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -89,8 +113,28 @@ figure `synth_cells` of runs/005), and the limit is held at twice that.
 
 ### What is open
 
-Nothing in sign-off. These weaknesses stand and are listed where they are checked:
+Release 1.2 is open in sign-off, with three rows in `signoff/pending`:
 
+- `routing` and `drc` of `llc_tag_eco2` find 20 corner-to-corner spacing misses
+  (M2 5, M3 15, 20 nm) between new wires of the patch and wires of other nets. The
+  stage holds every other net as special wiring so that the router cannot move it,
+  and the router checks no corner spacing against that wiring. Copying held vias
+  as plain rectangles made it worse (29 misses). The next step is a route in which
+  the nets beside the patch stay regular and may move on M1 to M4, or a repair of
+  the misses by a second, checked pass. Release 1.2 is not yet released, and its
+  release run was not made.
+
+These weaknesses stand and are listed where they are checked:
+
+- No `make signoff` from an empty build folder has yet rebuilt 1.0, 1.1 and 1.2 in
+  one run. The make fault that redid 1.0's synthesis in the clean build of 1.1 is
+  found and mended (a bare `.SECONDARY:` in `model/model.mk`, runs/010), and the
+  ordered rules ran each step once with stand-in tools, but the real run, about five
+  hours, is still to be made. Until then the 1.2 layout rests on the stage script run
+  by hand on a copy of the released 1.1 database; two such runs gave the same
+  database and DEF byte for byte.
+- No mutant of the sign-off draw falls in the 1.2 logic. Each of its two changes
+  was taken out by hand and the bench failed both times (doc/verification.rst).
 - Four mutants survive the mutants check (8, 9, 92 and 104). Each changes internal
   state but, by the arguments and the lockstep runs in doc/verification.rst, no
   output, so no test at the ports can catch them. The check passes its bars (28 of
@@ -98,24 +142,18 @@ Nothing in sign-off. These weaknesses stand and are listed where they are checke
 - DRC ran on 233 of 1,161 windows, and LVS traced metal and vias to the cells'
   pins without extracting devices, since the kit has no LVS deck. The SRAM macros
   have no layout and are black boxes in both, with typical timing views only.
-- The worst slew is within 14.3 ps of its limit at FF in 1.0 (34.7 ps in 1.1,
-  whose ECO rerouted that net), on the register scan enable, which slew repair
-  still builds. Hold at FF has 8.7 ps in 1.0 and 8.1 ps in 1.1.
-- No single `make signoff` from an empty folder at the release commit has ended with
-  both configurations passing. The clean build's 1.0 layout and sign-off passed and
-  its ECO layout equals the signed-off one, but 1.0's synthesis result there was lost
-  to a faulty make chain (now fixed), was synthesized again with the same result and
-  had its date set back by hand, and its ECO sign-off predated the recorded figures
-  (runs/009).
+- The worst slew is within 14.3 ps of its limit at FF in 1.0 (34.7 ps in 1.1 and
+  1.2), on the register scan enable, which slew repair still builds. Hold at FF has
+  8.7 ps in 1.0 and 8.1 ps in 1.1 and 1.2.
 - In 1.1, no stimulus at the ports puts an event in the cycle of a counter clear,
   so those two branch arms are never taken, and the uncorrectable half of
   ERROR_COUNTS is cleared only from small counts (doc/verification.rst).
-- The spare-distance check measures distance and area share only; that the spares
-  are tied and hold no flop rests on sign-off's `structure` and `frozen` checks. Slew repair also
-  added two wire buffers on one net of the clock gates' planned scan enable tree
-  (runs/007).
-- The ECO round has no second routing attempt; a DRT-1231 stop in its one detailed
-  route fails the stage (runs/006).
+- Ages are not seen at the ports, so the 1.2 cases show them through later victims
+  and through where an armed injection lands.
+- Slew repair added two wire buffers on one net of the clock gates' planned scan
+  enable tree (runs/007).
+- The ECO round of 1.0 has no second routing attempt; a DRT-1231 stop in its one
+  detailed route fails the stage (runs/006).
 
 ## Layout of the repository
 
@@ -132,8 +170,8 @@ Nothing in sign-off. These weaknesses stand and are listed where they are checke
 | `doc/` | specification and plan (reStructuredText) |
 | `runs/` | table of runs and a record of each |
 | `tests/cases/` | bad inputs that each own check must fail on |
-| `views/` | hand-off LEF and Liberty views (SS, TT, FF) of 1.0, and of 1.1 in `views/eco1/` |
-| `eco/` | the 1.1 ECO: RTL and bench patches, cone copy, spare islands and the ECO stage |
+| `views/` | hand-off LEF and Liberty views (SS, TT, FF) of 1.0, of 1.1 in `views/eco1/` and of 1.2 in `views/eco2/` |
+| `eco/` | the ECOs of 1.1 (cone copy, spare islands) and 1.2 (metal only on the spares): RTL and bench patches and the ECO stages |
 
 The documents start with doc/plan.rst (structure, floorplan and clocking) and
 doc/interface.rst (what is seen at the ports and registers). doc/design_review.rst
@@ -162,12 +200,14 @@ package `rumur`.
 | `make eco2` | the 1.2 metal-only ECO on the 1.1 final database, into `build/eco2/`, and the 1.1 GDS that its masks are compared with |
 | `make eco2-views`, `make eco2-views-commit` | hand-off views of 1.2, and their copy into `views/eco2/` |
 | `make function-eco2` | `signoff run signoff/llc_tag_eco2.toml --only lock,design,bench` on the sources patched for 1.1 and then for 1.2 |
-| `make eco2-own-checks` | the own checks, the spare distance and the changed masks on the 1.2 layout |
+| `make eco2-own-checks` | the own checks, the spare distance, the changed masks and the register changes on the 1.2 layout |
+| `make eco2-register-changes` | the registers whose next state differs between the 1.1 and 1.2 netlists, against `eco/eco2/registers_changed.txt` |
 | `make own-checks` | utilization, SLVT share, hold buffers, clock tree, idle power, scan shift, four-state reset, integration check on the views |
 | `make -f scripts/checks.mk own-check-cases` | each own check on its bad input in `tests/cases/`, which it must fail |
 | `make model` | both Murphi models, outside CI |
 
 `build/` holds every result. Keep it as a link to a folder outside the checkout. A
 stage is redone when the content of its sources changes, not their dates. `.ci/run`
-installs what it needs and calls `make ci`, which took 21 minutes on this machine
-before the own checks' bad inputs joined it; those took 6 minutes more.
+installs what it needs and calls `make ci`. Run one step after another it would take
+about 28 minutes; in its two lanes it is estimated at 18 to 20 minutes from the
+steps' earlier times, which no full run has yet confirmed.
