@@ -146,7 +146,11 @@ because it checks no corner spacing against the held nets' special wiring. The
 kit's deck, cut down to the two corner rules and run on the patch region
 (``M2.S.6`` and ``M3.S.6`` on a 108 by 112 um clip), finds the same 5 and 14 in
 2 minutes. A fourth layout, with each held via copied as the rectangles of its
-layers, gave 8 and 21, so that change was dropped. The rows stand in
+layers, gave 8 and 21, so that change was dropped. A fifth run grew the held M2 and
+M3 shapes by 15 nm for the router, so that a diagonal neighbour would keep 21 nm
+from the real corner. Its detailed route did not converge (847, 406, 316 and 247
+violations in the first four passes, still 162 after ten), because grown shapes
+reach into pin access, and it was stopped. The rows stand in
 signoff/pending, and the release run was not made.
 
 Two runs of the stage by hand on the same database at 8 threads gave the same
