@@ -109,7 +109,8 @@ are new:
        M2 and M3 between new and held wires
      - The stage holds every other net as special wiring, against which the
        router checks no corner spacing. Held vias copied as rectangles gave 29
-       misses, and held shapes grown by 15 nm left a route that did not converge. A route with the neighbours regular on M1 to M4, or a checked
+       misses, held shapes grown by 15 nm left a route that did not converge,
+       and held shapes as obstructions made global routing leave M4. A route with the neighbours regular on M1 to M4, or a checked
        repair pass, is still to be made.
    * - No ``make signoff`` from an empty build folder has yet rebuilt 1.0, 1.1 and
        1.2 in one run

@@ -150,7 +150,11 @@ layers, gave 8 and 21, so that change was dropped. A fifth run grew the held M2 
 M3 shapes by 15 nm for the router, so that a diagonal neighbour would keep 21 nm
 from the real corner. Its detailed route did not converge (847, 406, 316 and 247
 violations in the first four passes, still 162 after ten), because grown shapes
-reach into pin access, and it was stopped. The rows stand in
+reach into pin access, and it was stopped. A sixth run held the shapes as netless
+obstructions instead of special wiring; global routing then took the region's M2
+to M4 as blocked and guided a changed net on M5, which the detailed router refused
+(DRT-0155). Neither change is in the stage script, which is that of the third
+layout. The rows stand in
 signoff/pending, and the release run was not made.
 
 Two runs of the stage by hand on the same database at 8 threads gave the same

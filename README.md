@@ -121,7 +121,9 @@ Release 1.2 is open in sign-off, with three rows in `signoff/pending`:
   and the router checks no corner spacing against that wiring. Copying held vias
   as plain rectangles made it worse (29 misses), and growing the held M2 and M3
   shapes by 15 nm for the router left a route that did not converge (162
-  violations after ten passes). The next step is a route in which
+  violations after ten passes). Held as netless obstructions, they made global
+  routing guide a changed net on M5, which the detailed router refused. Three
+  well-founded attempts have thus missed; the misses stay in `signoff/pending`. The next step is a route in which
   the nets beside the patch stay regular and may move on M1 to M4, or a repair of
   the misses by a second, checked pass. Release 1.2 is not yet released, and its
   release run was not made.
