@@ -158,7 +158,10 @@ layout. The rows stand in
 signoff/pending, and the release run was not made.
 
 Two runs of the stage by hand on the same database at 8 threads gave the same
-final.odb and DEF byte for byte (SHA-256 7602b413… and b771689b…).
+final.odb and DEF byte for byte (SHA-256 7602b413… and b771689b…). After the
+shape walk of ``route_held.tcl`` was made one procedure for its two uses, a run
+gave the same DEF byte for byte, so the same GDS, and a final.odb that differs in
+its bytes (SHA-256 7a294d40…); what differs inside the database was not traced.
 
 ``make eco2-own-checks`` on the third layout passed every check: the eight of 1.0,
 the spare distance (21 of 570 spares used, 57 islands with a free spare, worst

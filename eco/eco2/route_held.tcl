@@ -1,11 +1,9 @@
 # llc_tag routing of changed nets with every other wire held
 
-# Copy a wire's shapes that touch a region into special wiring of its net.
-set hold_decoder [odb::dbWireDecoder]
-proc hold_shapes {net wire region} {
-    lassign $region left bottom right top
-    set swire ""
-    set count 0
+# Shapes of a wire from its path iterator, each as {via VIA X Y BOX} or
+# {segment LAYER BOX}, with BOX as its corners
+proc wire_shapes {wire} {
+    set result {}
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
@@ -14,22 +12,41 @@ proc hold_shapes {net wire region} {
         while {[$paths getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
             set box [$shape getBox]
-            if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
-            if {$swire eq ""} {
-                set swire [odb::dbSWire_create $net ROUTED]
-            }
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} {
                     set via [$shape getVia]
                 }
                 set point [$path_shape cget -point]
-                odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+                lappend result [list via $via [$point getX] [$point getY] $corners]
             } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+                lappend result [list segment [$shape getTechLayer] $corners]
             }
-            incr count
         }
+    }
+    return $result
+}
+
+# Copy a wire's shapes that touch a region into special wiring of its net.
+set hold_decoder [odb::dbWireDecoder]
+proc hold_shapes {net wire region} {
+    lassign $region left bottom right top
+    set swire ""
+    set count 0
+    foreach entry [wire_shapes $wire] {
+        lassign [lindex $entry end] x1 y1 x2 y2
+        if {$x2 < $left || $x1 > $right || $y2 < $bottom || $y1 > $top} continue
+        if {$swire eq ""} {
+            set swire [odb::dbSWire_create $net ROUTED]
+        }
+        if {[lindex $entry 0] eq "via"} {
+            lassign $entry kind via x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            odb::dbSBox_create $swire [lindex $entry 1] $x1 $y1 $x2 $y2 NONE
+        }
+        incr count
     }
 
     # The router's patches are not shapes of the path iterator. Take their
@@ -162,26 +179,14 @@ proc route_changed_nets {changed top_layer build} {
             incr unrouted
             continue
         }
-        set paths [odb::dbWirePathItr]
-        set path [odb::dbWirePath]
-        set path_shape [odb::dbWirePathShape]
-        $paths begin $wire
-        while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    set layer [$via getTopLayer]
-                } else {
-                    set layer [$shape getTechLayer]
-                }
-                if {[$layer getRoutingLevel] > $top_level} {
-                    puts "eco2: [$net getName] has a shape on [$layer getName]"
-                    incr above
-                }
+        foreach entry [wire_shapes $wire] {
+            set layer [lindex $entry 1]
+            if {[lindex $entry 0] eq "via"} {
+                set layer [$layer getTopLayer]
+            }
+            if {[$layer getRoutingLevel] > $top_level} {
+                puts "eco2: [$net getName] has a shape on [$layer getName]"
+                incr above
             }
         }
     }
