@@ -170,7 +170,7 @@ the spare distance (21 of 570 spares used, 57 islands with a free spare, worst
 Masks
 -----
 
-``make check-masks`` on the 1.1 and 1.2 GDS (1 minute 52 seconds, 1.4 GB):
+``make check-masks`` on the 1.1 GDS and the third layout's GDS, in ``make eco2-own-checks`` (36.7 s, 1.38 GB peak):
 
 .. code-block:: text
 
