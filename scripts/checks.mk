@@ -17,7 +17,7 @@ OWN_CHECKS := check-utilization check-slvt-share check-hold-buffer-share check-c
 	check-idle-power check-scan-shift check-xprop-reset check-integration
 OWN_CHECK_CASES := case-utilization case-slvt-share case-hold-buffer-share case-clock-tree \
 	case-idle-power case-scan-shift case-xprop-reset case-integration case-spare-distance \
-	case-spare-inputs case-masks case-register-changes
+	case-spare-inputs case-masks case-register-changes case-route-markers
 
 .PHONY: own-checks own-check-cases checks-netlist $(OWN_CHECKS) $(OWN_CHECK_CASES)
 
@@ -250,3 +250,13 @@ case-register-changes:
 		| tee $(CHECKS_BUILD)/cases/$@_same.log
 	grep -qx 'register_changes: PASS' $(CHECKS_BUILD)/cases/$@_same.log
 	grep -qx 'register_changes: 0 changed, 3 unchanged, 0 undecided' $(CHECKS_BUILD)/cases/$@_same.log
+
+# eco2's reading of the router's check: the markers on changed nets are listed,
+# the one between held nets is not, and a line of no known form stops it.
+case-route-markers:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	cd $(CHECKS_ROOT) && $(CHECKS_CASE_OPENROAD) tests/cases/route_markers.tcl | tee $(CHECKS_CASE_LOG)
+	grep -qx 'eco2: check found 3 markers, 2 on changed nets (tests/cases/route_markers.rpt)' $(CHECKS_CASE_LOG)
+	grep -qx 'marker: Corner Spacing | M2 | 225280 74376 225283 74394 | held_a eco2_new' $(CHECKS_CASE_LOG)
+	grep -qxF 'marker: Corner Spacing | M3 | 192762 79099 192780 79099 | held_d {rsp_word\[8\]}' $(CHECKS_CASE_LOG)
+	grep -q '^bad report: eco2: line not understood in tests/cases/route_markers_bad.rpt' $(CHECKS_CASE_LOG)

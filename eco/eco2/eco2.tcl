@@ -207,11 +207,22 @@ if {[dict size $way_loads] != 14} {
     error "eco2: write enable reaches [dict size $way_loads] ways"
 }
 
-# Free spares by kind
+# Free spares by kind. A spare whose output pin the router cannot reach with
+# the wires beside it held is left out. The output Y of spare_34_nand2_1, an
+# M1 bar at x 225.252 to 225.270 um, has each M2 track over it taken: _08158_
+# runs through the lowest; the M2 end of a VIA23 of _08436_ stands 3 nm from
+# the pin's via on the middle one, so that the tracks on either side break
+# corner spacing against it; and _08046_ starts 8 nm from it on the highest.
+# With keep-outs at both corners the router left metal spacing against
+# _08436_, which has wire on M5 and M6 and so may not move. Without that
+# spare, way 11 takes spare_49_nand2_2, at whose output the router left metal
+# spacing and end-of-line keep-out against net5561, which may not move either
+# (runs/011).
+set unreachable_spares {spare_34_nand2_1 spare_49_nand2_2}
 set free {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_([0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> island kind]} continue
-    if {$kind eq "tielo"} continue
+    if {$kind eq "tielo" || [$inst getName] in $unreachable_spares} continue
     set output [output_net $inst]
     if {$output ne "NULL" && [llength [loads $output]]} continue
     dict lappend free $kind $inst
@@ -435,38 +446,32 @@ if {$cells_changed || [llength [$block getInsts]] != [dict size $start_cells]} {
     error "eco2: $cells_changed cells changed"
 }
 
-source $::env(ECO_DIR)/route_held.tcl
-route_changed_nets $changed_nets $route_top_layer $build
-
-# Check the spares' marks, and write the database and DEF before extraction,
-# which drops the router's patches.
+# Check the spares' marks, and list the spares used.
 foreach inst $used {
     if {![$inst isDoNotTouch]} {
         error "eco2: [$inst getName] lost dont_touch"
     }
 }
-set file [open $build/rerouted_nets.txt w]
-puts $file [join [lsort [concat [lmap net $changed_nets {$net getName}] $dropped]] \n]
-close $file
 set file [open $build/spares_used.txt w]
 foreach inst $used {
     lassign [centre $inst] x y
     puts $file [format "%s %s %.2f %.2f %s" [$inst getName] [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [[output_net $inst] getName]]
 }
 close $file
-check_placement -verbose
-write_db $build/final.odb
-write_def $build/final.def
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/final.spef
 
-set stage_spef $build/final.spef
-load_parasitics spef
-read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
-load_parasitics spef
-report_corners final
-foreach net [concat $new_nets [list $dead_net $write_net]] {
-    report_checks -through [get_nets [$net getName]] -path_delay min_max -format end
-}
-report_hold_buffers
-report_design_area
+# Route in rounds, each in a session of its own, then write the routed
+# database out, extract and report it in another.
+source $::env(ECO_DIR)/route_held.tcl
+lassign [route_changed_nets $changed_nets $route_top_layer M4-$max_routing_layer $build] routed freed
+set file [open $build/rerouted_nets.txt w]
+puts $file [join [lsort [concat [lmap net $changed_nets {$net getName}] $freed $dropped]] \n]
+close $file
+set data $build/eco2_finish.tcl
+set file [open $data w]
+puts $file "# written by eco/eco2/eco2.tcl: the nets whose paths the finishing session reports"
+puts $file [list set report_nets [lmap net [concat $new_nets [list $dead_net $write_net]] {$net getName}]]
+close $file
+run_session $build/logs/eco2_finish $::env(ECO_DIR)/finish.tcl STAGE_ROUTED=$routed STAGE_DATA=$data \
+    FLOW_DIR=$::env(FLOW_DIR) FLOW_BUILD=$build PLATFORM_DIR=$platform_dir
+file delete $routed
+puts "eco2: $build/final.odb written"
