@@ -286,4 +286,6 @@ ECO was written. Four findings changed it.
      - ``make signoff`` builds the databases in order (1.0, 1.1, 1.2) and then runs
        the three sign-offs side by side, each at a pinned thread count.
      - one ``make signoff`` from an empty build folder at the release commit,
-       not yet run; runs/010 gives the order as tried with stand-in tools
+       not yet run; runs/010 gives the order as tried with stand-in tools, and
+       runs/011 ``make eco2`` from an empty folder, which built 1.0, 1.1 and 1.2
+       in order with each synthesis once

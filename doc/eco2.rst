@@ -34,7 +34,8 @@ How the change is kept
    * - Registers that the change reaches
      - ``eco/eco2/register_changes.py``, run by ``make eco2-register-changes``
    * - ECO stage
-     - ``eco/eco2/eco2.tcl`` with ``eco/eco2/route_held.tcl``, run by ``make eco2``
+     - ``eco/eco2/eco2.tcl`` with ``route_held.tcl``, ``route_round.tcl``,
+       ``check_route.tcl`` and ``finish.tcl`` beside it, run by ``make eco2``
    * - Changed masks
      - ``scripts/check_masks.py``, in ``make eco2-own-checks``
    * - Sign-off configuration
@@ -94,7 +95,12 @@ nothing and stays in place, and its output net is removed.
      - 14
 
 Each gate takes the free spare of its kind nearest the pins that it connects, and
-the ways are served nearest first. The enable register (an SDFHx1) cannot drive the
+the ways are served nearest first. Two spares are left out, whose output pins
+held wires wall in: every M2 track over the output of ``spare_34_nand2_1`` is
+taken, one by a VIA23 end of ``_08436_`` 3 nm from the pin's via, and ``_08436_``
+has wire on M5 and M6, so it may not move; at the output of ``spare_49_nand2_2``
+the router left metal spacing against ``net5561``, which may not move either
+(runs/011). The enable register (an SDFHx1) cannot drive the
 14 NAND2s across their islands: a first layout read 48 fF on its output against
 its 46 fF limit, and 0.6 ns of slew at SS. It therefore drives two spare buffers,
 the pair with the least wire from the register to them and from each NAND2 to the
@@ -136,9 +142,41 @@ the router to run this way:
   wire's data. Without them, a first layout broke end-of-line spacing on M4
   against a patch of a held net.
 
-The router checks no corner-to-corner spacing against the held wiring, so the
-1.2 layout still has 20 corner misses (20 nm on M2 and M3) between new and held
-wires. They are open (runs/010).
+Corner spacing
+~~~~~~~~~~~~~~
+
+The router checks parallel spacing and shorts against the held wiring, but not
+the corner-to-corner rule of M2 and M3 (CORNERSPACING CONVEXCORNER SPACING 0.02 in
+the technology LEF) nor any diagonal distance to it. A single route left 19 corner
+misses between new and held wires (runs/010). The stage therefore routes in
+rounds, each in an OpenROAD session of its own (``eco/eco2/route_round.tcl``), all
+from the same patched database with the changed nets unrouted:
+
+- After each round, the router's own checker (``check_drc``) runs over the routing
+  region in another session, with every net regular again
+  (``eco/eco2/check_route.tcl``), and the stage reads its markers that name a
+  changed net. A line of the report in no known form stops the stage (case in
+  ``tests/cases/route_markers*``).
+- For each marker, the held net gets a keep-out at its corner in the next round: a
+  strip 2 nm thick on the edge that faces the new shape, reaching from the corner
+  along the stagger far enough (10 nm at the 18 nm track gap) that a new corner
+  nearer than 20 nm would run beside it closer than the 18 nm parallel spacing,
+  which the router does check. A square just outside the corner changed nothing.
+- Where the router cannot finish a round, the held nets that its last
+  violations name are routed with the changed nets from the next round on, if
+  they may move: signal nets with every pin and every wire inside the region,
+  on M4 and below. A clock net or a net with wire above M4 stays held, and the
+  stage fails if the router names one.
+- The stage fails if markers remain after six rounds. The router stops a round
+  after 24 passes; a clean round took 6.
+
+The keep-outs are removed with the held copies, so a held net that was not freed
+keeps its wire object for object. A second
+route in the session that made the first runs on the router's copy of the design
+from the first, which keeps no keep-out, and a check in that session finds nothing
+against the held nets; both were seen, so each round and each check has a session
+of its own. A last session writes the database, DEF and SPEF and reports timing
+(``eco/eco2/finish.tcl``).
 
 Timing is closed with the spares as chosen, the two buffers included. No cell is
 added, moved or resized (runs/010).

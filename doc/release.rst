@@ -11,8 +11,9 @@ and a dead hit way is written back when its entry was corrected
 (doc/interface.rst, "Dead marking and corrected write-back (release 1.2)"). The
 logic is built from 21 of the spare cells that 1.1 designed in. No cell was added,
 removed, moved or resized, the fill is that of 1.1, and only M1 to M4 and the vias
-between them changed. doc/eco2.rst gives the ECO stage and runs/010_eco2.rst its
-run.
+between them changed in the layout of run 010. doc/eco2.rst gives the ECO stage,
+runs/010_eco2.rst its first layout and sign-off, and
+runs/011_eco2_routing_rounds.rst the routing in checked rounds.
 
 .. list-table::
    :header-rows: 1
@@ -110,16 +111,21 @@ are new:
      - The stage holds every other net as special wiring, against which the
        router checks no corner spacing. Held vias copied as rectangles gave 29
        misses, held shapes grown by 15 nm left a route that did not converge,
-       and held shapes as obstructions made global routing leave M4. A route with the neighbours regular on M1 to M4, or a checked
-       repair pass, is still to be made.
+       and held shapes as obstructions made global routing leave M4 (runs/010).
+       The stage now routes in rounds checked by the router's own checker, with
+       keep-outs at the held corners found, and leaves out two spares whose
+       output pins held wires wall in (runs/011). Its layout has had no
+       sign-off run yet.
    * - No ``make signoff`` from an empty build folder has yet rebuilt 1.0, 1.1 and
-       1.2 in one run
-     - The ordered rules were tried with stand-in tools only (runs/010). The run
-       takes five hours or more and is the next step.
-   * - The 1.2 layout was built by the stage script run by hand, on a copy of
-       the 1.1 database equal to the released one
-     - The make rules run the same script on the same database. Two runs by hand
-       gave the same database and DEF byte for byte.
+       1.2 and signed all three off in one run
+     - ``make eco2`` from an empty folder at a906831 ran each synthesis once and
+       gave 1.0 and 1.1 equal to their releases and 1.2 equal to the layout of
+       run 010 (runs/011). The whole run, with the sign-offs, takes five hours
+       or more.
+   * - The layout of run 010 was built by the stage script run by hand, on a
+       copy of the 1.1 database equal to the released one
+     - ``make eco2`` from an empty folder then built the same GDS and DEF byte
+       for byte (runs/011).
    * - No mutant of the sign-off draw falls in the new logic
      - The draw is the command's. The two changes were each taken out by hand, and
        the bench failed both times (doc/verification.rst).

@@ -6,7 +6,9 @@ equal to the released one (SHA-256 9489d668…), each time with ``eco/eco2/eco2.
 at 8 threads. The first two layouts showed a slew and a spacing fault, the third
 is the 1.2 layout of this record, and a fourth tried a change that was dropped.
 Each run took 8 to 15 minutes. The third layout still breaks corner spacing in 20
-places, so release 1.2 is not signed off.
+places, so release 1.2 is not signed off. The stage's routing was rebuilt after
+this record (runs/011); the stage script named below as that of the third layout
+is the one of commit a906831.
 
 Patch point
 -----------

@@ -241,6 +241,36 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 0 router violations; 20 corner spacing misses in ``routing`` and ``drc``
      - 0 cells added, 21 spares used, 50 nets rerouted
      - 010
+   * - 1.0, 1.1 and 1.2 from an empty folder
+     - a906831
+     - ``make eco2`` in a clean clone: 1.0 to final database, 1.1 and 1.2 ECOs, GDS
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 1.0 and 1.1 databases and 1.1 GDS equal to the releases, 1.2 equal to run 010
+     - 011
+   * - ECO 2, routing rounds, trials 1 to 8
+     - stage scripts between a906831 and 987a89e
+     - ECO stage to the router's check; none reached a clean route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 19, then 2 corner markers; the router stuck at the output pin of ``spare_34_nand2_1``
+     - 0 cells added, 21 spares used
+     - 011
+   * - ECO 2, routing rounds, trial 9 (two walled spares left out)
+     - 987a89e
+     - ECO stage to GDS; routing clean by the router's check in round 3
+     - +40.7 (stage's own report)
+     - 0
+     - +8.1 (stage, FF)
+     - 0
+     - 0 router violations, 0 markers on changed nets; kit's deck and sign-off not yet run
+     - 0 cells added, 21 spares used, 51 nets rerouted
+     - 011
 
 RTL freeze is declared at commit f70a121, after the clock-tree run of record 003.
 An RTL change after it needs a reason from a report, a review or a failing test.

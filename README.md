@@ -19,21 +19,37 @@ the rerouted nets in magenta, the spares used in yellow and the free ones in gre
 ## Status
 
 Release 1.2 of `llc_tag` is made as a metal-only ECO on the routed 1.1 layout
-(doc/eco2.rst, runs/010). A READ_UNIQUE hit now keeps age 0 whatever the dead
-verdict, and a dead hit way is written back when its entry was corrected
+(doc/eco2.rst, runs/010 and runs/011). A READ_UNIQUE hit now keeps age 0 whatever
+the dead verdict, and a dead hit way is written back when its entry was corrected
 (doc/interface.rst). The logic is built from 21 of the 570 spare cells that 1.1
-designed in. No cell was added, removed, moved or resized, the fill is that of 1.1,
-50 nets were rerouted on M2 to M4, and the masks that change are M1, V1, M2,
-V2, M3, V3 and M4. **Release 1.2 is not signed off.** Its whole sign-off run (`signoff run
-signoff/llc_tag_eco2.toml --record`, runs/010) ended SIGNOFF FAIL with 28 checks
-passed, the `[frozen]` table with `base_layers` and every layer from V4 to M9
-included, `equiv`, `bench`, `coverage`, `mutants`, `slack`, `electrical` and
-`lvs` among them. `routing` and `drc` failed on 20 corner-to-corner spacing misses
-(20 nm on M2 and M3) between the new wires and held ones, which the router does not
-check against held wiring; they stand in `signoff/pending`. Every own check passes
-on the 1.2 layout. The figures below are from that run and from `make
-eco2-own-checks`, on the layout that the stage script of this commit builds
-(runs/010), whose GDS has 165,178,942 bytes (SHA-256 887ccd68…).
+designed in. **Release 1.2 is not signed off.**
+
+The figures below are those of run 010: its whole sign-off run (`signoff run
+signoff/llc_tag_eco2.toml --record`) on the layout that the stage script of
+commit a906831 builds, whose GDS has 165,178,942 bytes (SHA-256 887ccd68…), and
+`make eco2-own-checks` on it. It ended SIGNOFF FAIL with 28 checks passed, the
+`[frozen]` table with `base_layers` and every layer from V4 to M9 included,
+`equiv`, `bench`, `coverage`, `mutants`, `slack`, `electrical` and `lvs` among
+them, and every own check passed. No cell was added, removed, moved or resized,
+the fill is that of 1.1, 50 nets were rerouted on M2 to M4, and the masks that
+change are M1, V1, M2, V2, M3, V3 and M4. `routing` and `drc` failed on 20
+corner-to-corner spacing misses (20 nm on M2 and M3) between the new wires and
+held ones, which the router does not check against held wiring; they stand in
+`signoff/pending`.
+
+The stage script of this commit routes in rounds, each checked by the router's
+own checker, with keep-outs at the held corners that the check finds (runs/011).
+Trials of it went from 19 misses to 2, both at the output pin of one spare whose
+every M2 track is taken by held wires that may not move; that spare and a second
+one like it are now left out. With them out, the route was clean in its third
+round: no marker of the router's checker names a changed net, 51 nets are
+rerouted, and the stage reads setup +40.7 ps at SS and hold +8.1 ps at FF
+(runs/011, trial 9). That layout has had no whole sign-off run yet.
+
+A clone of commit a906831 built 1.0, 1.1 and 1.2 from an empty build folder with
+`make eco2` in 2 hours 11 minutes: 1.0's database and 1.1's database and GDS are
+equal to the releases byte for byte, 1.2 equals the layout of run 010, and each
+synthesis ran once (runs/011).
 
 Erratum of releases 1.0 and 1.1: a dead READ or READ_UNIQUE hit on a way whose
 entry was corrected on the read, and which already holds its new state at age 3, is
@@ -116,27 +132,30 @@ figure `synth_cells` of runs/005), and the limit is held at twice that.
 Release 1.2 is open in sign-off, with three rows in `signoff/pending`:
 
 - `routing` and `drc` of `llc_tag_eco2` find 20 corner-to-corner spacing misses
-  (M2 5, M3 15, 20 nm) between new wires of the patch and wires of other nets. The
-  stage holds every other net as special wiring so that the router cannot move it,
-  and the router checks no corner spacing against that wiring. Copying held vias
-  as plain rectangles made it worse (29 misses), and growing the held M2 and M3
-  shapes by 15 nm for the router left a route that did not converge (162
-  violations after ten passes). Held as netless obstructions, they made global
-  routing guide a changed net on M5, which the detailed router refused. Three
-  well-founded attempts have thus missed; the misses stay in `signoff/pending`. The next step is a route in which
-  the nets beside the patch stay regular and may move on M1 to M4, or a repair of
-  the misses by a second, checked pass. Release 1.2 is not yet released, and its
-  release run was not made.
+  (M2 5, M3 15, 20 nm) between new wires of the patch and wires of other nets in
+  the layout of run 010. The stage holds every other net as special wiring so that
+  the router cannot move it, and the router checks no corner spacing, nor any
+  diagonal distance, against that wiring. Three attempts in run 010 (held vias as
+  rectangles, held shapes grown by 15 nm, held shapes as obstructions) missed. The
+  stage now routes in rounds, each in a session of its own, checks each with the
+  router's own checker in another session, and puts a keep-out strip at each held
+  corner that the check finds; where the router cannot finish, held nets that it
+  names and that may move are rerouted too (runs/011). Trials went from 19 misses
+  to 2, both at the output pin of `spare_34_nand2_1`, walled in by held wires that
+  may not move; without it, `spare_49_nand2_2` was walled in the same way. Both are
+  left out of the free spares in the stage script of this commit, whose route is
+  clean by the router's checker in its third round (runs/011, trial 9). A whole
+  sign-off run on that layout, the release run and a `make signoff` from an empty
+  folder remain to be made, in that order.
 
 These weaknesses stand and are listed where they are checked:
 
-- No `make signoff` from an empty build folder has yet rebuilt 1.0, 1.1 and 1.2 in
-  one run. The make fault that redid 1.0's synthesis in the clean build of 1.1 is
-  found and mended (a bare `.SECONDARY:` in `model/model.mk`, runs/010), and the
-  ordered rules ran each step once with stand-in tools, but the real run, about five
-  hours, is still to be made. Until then the 1.2 layout rests on the stage script run
-  by hand on a copy of the released 1.1 database; two such runs gave the same
-  database and DEF byte for byte.
+- No `make signoff` from an empty build folder has yet rebuilt 1.0, 1.1 and 1.2
+  and signed all three off in one run. The make fault that redid 1.0's synthesis in
+  the clean build of 1.1 is found and mended (a bare `.SECONDARY:` in
+  `model/model.mk`, runs/010), and `make eco2` from an empty folder at a906831 ran
+  each synthesis once and gave 1.0 and 1.1 equal to their releases (runs/011); the
+  sign-offs and own checks of that run were not made.
 - No mutant of the sign-off draw falls in the 1.2 logic. Each of its two changes
   was taken out by hand and the bench failed both times (doc/verification.rst).
 - Four mutants survive the mutants check (8, 9, 92 and 104). Each changes internal
@@ -213,5 +232,5 @@ package `rumur`.
 `build/` holds every result. Keep it as a link to a folder outside the checkout. A
 stage is redone when the content of its sources changes, not their dates. `.ci/run`
 installs what it needs and calls `make ci`. Run one step after another it would take
-about 28 minutes; in its two lanes it is estimated at 18 to 20 minutes from the
-steps' earlier times, which no full run has yet confirmed.
+about 28 minutes; in its two lanes it passed in 956 s on the CI machine at commit
+a906831.
