@@ -2,9 +2,9 @@ Spare islands
 =============
 
 The spare islands of release 1.1, with the spares that the metal-only ECO of
-release 1.2 uses, as ``make eco2-own-checks`` lists them from the 1.2 layout
-(runs/010). Each island was placed with the cells that doc/eco1.rst gives, and a
-position is the centre of its cells. "Used" counts the spares that 1.2 connects,
+release 1.2 uses, as ``make eco2-own-checks`` lists them from the 1.2 layout of
+runs/011 (trial 9). Each island was placed with the cells that doc/eco1.rst
+gives, and a position is the centre of its cells. "Used" counts the spares that 1.2 connects,
 and "Left" those still free, whose inputs are on the island's tie net. The table
 below is copied from ``build/eco2/checks/spare_islands.rst``, which
 scripts/check_spare_distance.tcl writes.
@@ -214,14 +214,14 @@ scripts/check_spare_distance.tcl writes.
    * - 33
      - 195.70
      - 74.46
-     - buf 1, nand2 2
-     - ao22 1, aoi22 1, inv 2, nor2 2, oai22 1
+     - nand2 2
+     - ao22 1, aoi22 1, buf 1, inv 2, nor2 2, oai22 1
      - 0.991
    * - 34
      - 225.43
      - 74.48
-     - buf 1, nand2 2
-     - ao22 1, aoi22 1, inv 2, nor2 2, oai22 1
+     - buf 1, nand2 1
+     - ao22 1, aoi22 1, inv 2, nand2 1, nor2 2, oai22 1
      - 0.991
    * - 35
      - 255.12
@@ -304,8 +304,8 @@ scripts/check_spare_distance.tcl writes.
    * - 48
      - 218.53
      - 103.00
-     - nand2 2
-     - ao22 1, aoi22 1, buf 1, inv 2, nor2 2, oai22 1
+     - buf 1, nand2 2
+     - ao22 1, aoi22 1, inv 2, nor2 2, oai22 1
      - 0.991
    * - 49
      - 255.16
@@ -352,8 +352,8 @@ scripts/check_spare_distance.tcl writes.
    * - 56
      - 217.99
      - 120.60
-     - none
-     - ao22 1, aoi22 1, buf 1, inv 2, nand2 2, nor2 2, oai22 1
+     - nand2 1
+     - ao22 1, aoi22 1, buf 1, inv 2, nand2 1, nor2 2, oai22 1
      - 0.991
    * - 57
      - 277.56

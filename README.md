@@ -13,8 +13,10 @@ The picture is the routed and filled layout of run 007 (RTL commit f70a121, flow
 commit 449111b), built by `make signoff` from an empty build folder; macros in red,
 logic in blue, fill and taps in grey. It is drawn by `scripts/layout_picture.py`.
 doc/layout_eco1.png shows the 1.1 layout, with the ECO's gates in yellow and the
-spare islands in green, drawn enlarged, and doc/layout_eco2.png the 1.2 layout, with
-the rerouted nets in magenta, the spares used in yellow and the free ones in green.
+spare islands in green, drawn enlarged, and doc/layout_eco2.png the 1.2 layout of
+runs/011 (trial 9), with the rerouted nets in magenta and the spares in green; the
+spares used are drawn in yellow, but at this scale the enlarged free spares of
+their islands cover them.
 
 ## Status
 
