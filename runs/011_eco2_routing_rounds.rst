@@ -128,10 +128,34 @@ in a session of its own. The 44 markers left in the region name no changed net:
 they lie between held wires, which the stage does not change. 51 nets are
 rerouted: the 50 routed and ``net4737``, removed as in run 010.
 
+Checks on trial 9
+-----------------
+
+``make eco2-own-checks`` on trial 9 passed every check but the idle power, which
+could not run because the trial's folder had no ``design.json`` (``make eco2``
+writes one there); with the patched ``design.json`` copied in, it passed. The
+figures: utilization 53.03%, SLVT share 12.06%, hold buffers 5.44%, clock
+insertion 337.6 ps and skew 64.1 ps, spare distance 19.98 um with 21 of 570
+spares used (BUF 2, INV 1, NAND2 15, NOR2 3) and 57 islands holding a free spare,
+masks M1, V1, M2, V2, M3, V3 and M4 changed, and 141 register changes.
+
+A probe outside the project's checks, a KLayout deck of the M2 and M3 spacing
+and corner rules (M2.S.1, M2.S.6, M3.S.1, M3.S.6) written for it and run on a
+clip of the patch region (168 to 276 by 12 to 124 um), found the 19 corner misses
+in the layout of run 010 and none in trial 9's.
+
+``signoff run signoff/llc_tag_eco2.toml -D eco=build/eco2_dev -D
+start=build/eco1_dev2 -j 11 --record`` on trial 9, with views/eco2 written from
+it, started at 03:33. When this record was written, 26 checks had passed (lock,
+rebuilt, size, structure, design, bench, coverage, equiv, crossings, rtl,
+gatesim, frozen, mutants, placement, grid, electrical, parasitics, corners,
+slack, exceptions, clocks, constrained, sdc, power, lvs and macros) and none had
+failed; ``routing``, ``drc``, ``ir`` and ``goals`` were still running.
+
 Not run
 -------
 
-- No whole sign-off of a layout from the new stage, no release run, and no
-  ``make signoff`` from an empty folder.
+- No finished whole sign-off of a layout from the new stage, no release run, and
+  no ``make signoff`` from an empty folder.
 - The routing check inside the stage is the router's own ``check_drc`` over the
   routing region; the kit's deck was not run on any trial.

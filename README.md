@@ -46,7 +46,10 @@ every M2 track is taken by held wires that may not move; that spare and a second
 one like it are now left out. With them out, the route was clean in its third
 round: no marker of the router's checker names a changed net, 51 nets are
 rerouted, and the stage reads setup +40.7 ps at SS and hold +8.1 ps at FF
-(runs/011, trial 9). That layout has had no whole sign-off run yet.
+(runs/011, trial 9). Every own check passes on it. Its whole sign-off run had
+passed 26 checks, with none failed and `routing`, `drc`, `ir` and `goals` still
+running, when this commit was made; release 1.2 stays open until such a run ends
+SIGNOFF PASS.
 
 A clone of commit a906831 built 1.0, 1.1 and 1.2 from an empty build folder with
 `make eco2` in 2 hours 11 minutes: 1.0's database and 1.1's database and GDS are
