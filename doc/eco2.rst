@@ -168,7 +168,7 @@ from the same patched database with the changed nets unrouted:
   on M4 and below. A clock net or a net with wire above M4 stays held, and the
   stage fails if the router names one.
 - The stage fails if markers remain after six rounds. The router stops a round
-  after 24 passes; a clean round took 6.
+  after 24 passes; the three rounds of trial 9 took 8, 8 and 9 (runs/011).
 
 The keep-outs are removed with the held copies, so a held net that was not freed
 keeps its wire object for object. A second
