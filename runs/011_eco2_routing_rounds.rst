@@ -76,9 +76,9 @@ the database, DEF and SPEF (``eco/eco2/finish.tcl``). The trials, in order:
    3 stood at 3 violations after 53 passes.
 5. Held nets within 0.3 um of a repeated marker, when movable, routed with the
    changed nets. Round 2 freed 22 nets, one a clock leaf that global routing
-   guided on M5 (DRT-0155); with clock nets left held, round 3 found 20 new
-   markers on the freed nets and freed 18 more. This did not converge and was
-   stopped.
+   guided on M5 (DRT-0155); with clock nets left held, round 3 found 20
+   markers, 15 of them on freed nets, and freed 18 more. This did not converge
+   and was stopped.
 6. ``spare_34_nand2_1`` left out of the free spares (trial 7 shows why). The
    ways served nearest first then took other spares for ways 8, 10 and 11 and
    another buffer, and the router left 4 violations against ``net5561`` at the
