@@ -4,16 +4,16 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is not yet released: its sign-off has the open items below. It changes
-release 1.1 by one metal-only ECO. A READ_UNIQUE hit no longer
+Release 1.2 changes release 1.1 by one metal-only ECO. A READ_UNIQUE hit no longer
 takes the dead verdict, so a line that a core owns is not made the next victim,
 and a dead hit way is written back when its entry was corrected
 (doc/interface.rst, "Dead marking and corrected write-back (release 1.2)"). The
 logic is built from 21 of the spare cells that 1.1 designed in. No cell was added,
 removed, moved or resized, the fill is that of 1.1, and only M1 to M4 and the vias
-between them changed in the layout of run 010. doc/eco2.rst gives the ECO stage,
-runs/010_eco2.rst its first layout and sign-off, and
-runs/011_eco2_routing_rounds.rst the routing in checked rounds.
+between them changed. doc/eco2.rst gives the ECO stage, runs/010_eco2.rst its
+first layout and sign-off, runs/011_eco2_routing_rounds.rst the routing in
+checked rounds, and runs/012_eco2_signoff.rst the sign-off of the layout of
+record.
 
 .. list-table::
    :header-rows: 1
@@ -29,22 +29,22 @@ runs/011_eco2_routing_rounds.rst the routing in checked rounds.
      - 0, 0, 0, 0
    * - Spares used
      - 21 of 570: 15 NAND2, 3 NOR2, 2 BUF and 1 INV, in islands 20, 21, 33, 34,
-       35, 47, 48 and 49
+       35, 47, 48, 49 and 56
    * - Nets rerouted
-     - 50 (sign-off figure ``nets_rerouted``)
+     - 51 (sign-off figure ``nets_rerouted``)
    * - Masks changed
      - M1, V1, M2, V2, M3, V3 and M4 (``check-masks`` against the 1.1 GDS)
    * - Sign-off verdict
-     - SIGNOFF FAIL, 28 checks passed; ``routing`` and ``drc`` failed on 20
-       corner-to-corner spacing misses on M2 and M3, listed in ``signoff/pending``
-       (``signoff run signoff/llc_tag_eco2.toml --record``, run 010)
+     - SIGNOFF PASS, 30 checks passed, nothing pending
+       (``signoff run signoff/llc_tag_eco2.toml --record`` at commit 55308fd,
+       run 012); ``[frozen]`` with ``base_layers`` and V4 to M9: 0 changes
    * - Release bars (``signoff run signoff/llc_tag_eco2.toml --release``)
-     - not run, because the whole run has open items
+     - to be run on the commit whose README names release 1.2
    * - Project's own checks (``make eco2-own-checks``)
      - all twelve pass: the eight of 1.0, the spare distance, the changed masks and
-       the register changes
+       the register changes (run 012)
    * - Rows left in ``signoff/pending``
-     - three, for the spacing misses
+     - none
 
 Erratum of 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -72,8 +72,8 @@ signoff/llc_tag_eco2.toml compares them under ``[[rebuilt]]``.
 
    * - File
      - Path
-   * - Layout (GDS), 165,178,942 bytes, SHA-256
-       887ccd680378efd322a7d3fad7b2111922f3f453036f3bbb3529580e29c7dbc1
+   * - Layout (GDS), 165,173,652 bytes, SHA-256
+       ef6b01b9b8ff7af510ccfbb7dd155bee4fd76576536894e5a74261403a754219
      - ``build/eco2/views/llc_tag.gds``, a copy of ``build/eco2/final.gds``
    * - Abstract and Liberty, committed
      - ``views/eco2/llc_tag.lef``, ``views/eco2/llc_tag_ss.lib``,
@@ -98,34 +98,23 @@ before any sign-off starts.
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~
 
-``signoff/pending`` holds three rows. The weaknesses of 1.0 and 1.1 stand. These
-are new:
+``signoff/pending`` is empty. The weaknesses of 1.0 and 1.1 stand. These are new:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Reason
-   * - ``routing`` and ``drc`` find 20 corner-to-corner spacing misses (20 nm) on
-       M2 and M3 between new and held wires
-     - The stage holds every other net as special wiring, against which the
-       router checks no corner spacing. Held vias copied as rectangles gave 29
-       misses, held shapes grown by 15 nm left a route that did not converge,
-       and held shapes as obstructions made global routing leave M4 (runs/010).
-       The stage now routes in rounds checked by the router's own checker, with
-       keep-outs at the held corners found, and leaves out two spares whose
-       output pins held wires wall in (runs/011). Its layout has had no
-       sign-off run yet.
    * - No ``make signoff`` from an empty build folder has yet rebuilt 1.0, 1.1 and
        1.2 and signed all three off in one run
      - ``make eco2`` from an empty folder at a906831 ran each synthesis once and
-       gave 1.0 and 1.1 equal to their releases and 1.2 equal to the layout of
-       run 010 (runs/011). The whole run, with the sign-offs, takes five hours
-       or more.
-   * - The layout of run 010 was built by the stage script run by hand, on a
-       copy of the 1.1 database equal to the released one
-     - ``make eco2`` from an empty folder then built the same GDS and DEF byte
-       for byte (runs/011).
+       gave 1.0 and 1.1 equal to their releases (runs/011). The whole run, with
+       the sign-offs, takes five hours or more.
+   * - The layout of record was built by the stage script run by hand, on a copy
+       of the 1.1 database equal to the released one
+     - ``make eco2`` from an empty folder at a906831 gave run 010's layout again
+       byte for byte (runs/011); the stage script of 987a89e has not yet been run
+       by ``make eco2`` from an empty folder.
    * - No mutant of the sign-off draw falls in the new logic
      - The draw is the command's. The two changes were each taken out by hand, and
        the bench failed both times (doc/verification.rst).

@@ -271,6 +271,16 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 0 router violations, 0 markers on changed nets; kit's deck and sign-off not yet run
      - 0 cells added, 21 spares used, 51 nets rerouted
      - 011
+   * - ECO 2, whole sign-off of trial 9's layout (``--record``)
+     - 55308fd
+     - sign-off, SIGNOFF PASS (30 checks)
+     - +40.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 routing violations, deck clean on 233 windows
+     - 0 cells added, 21 spares used, 51 nets rerouted, 4,623.5 um2 cells
+     - 012
 
 RTL freeze is declared at commit f70a121, after the clock-tree run of record 003.
 An RTL change after it needs a reason from a report, a review or a failing test.

@@ -20,41 +20,23 @@ their islands cover them.
 
 ## Status
 
-Release 1.2 of `llc_tag` is made as a metal-only ECO on the routed 1.1 layout
-(doc/eco2.rst, runs/010 and runs/011). A READ_UNIQUE hit now keeps age 0 whatever
-the dead verdict, and a dead hit way is written back when its entry was corrected
-(doc/interface.rst). The logic is built from 21 of the 570 spare cells that 1.1
-designed in. **Release 1.2 is not signed off.**
+This is release 1.2 of `llc_tag`, made as a metal-only ECO on the routed 1.1
+layout (doc/eco2.rst, runs/010 to runs/012). A READ_UNIQUE hit now keeps age 0
+whatever the dead verdict, and a dead hit way is written back when its entry was
+corrected (doc/interface.rst). The logic is built from 21 of the 570 spare cells
+that 1.1 designed in. No cell was added, removed, moved or resized, the fill is
+that of 1.1, 51 nets were rerouted on M2 to M4, and the masks that change are M1,
+V1, M2, V2, M3, V3 and M4.
 
-The figures below are those of run 010: its whole sign-off run (`signoff run
-signoff/llc_tag_eco2.toml --record`) on the layout that the stage script of
-commit a906831 builds, whose GDS has 165,178,942 bytes (SHA-256 887ccd68…), and
-`make eco2-own-checks` on it. It ended SIGNOFF FAIL with 28 checks passed, the
-`[frozen]` table with `base_layers` and every layer from V4 to M9 included,
-`equiv`, `bench`, `coverage`, `mutants`, `slack`, `electrical` and `lvs` among
-them, and every own check passed. No cell was added, removed, moved or resized,
-the fill is that of 1.1, 50 nets were rerouted on M2 to M4, and the masks that
-change are M1, V1, M2, V2, M3, V3 and M4. `routing` and `drc` failed on 20
-corner-to-corner spacing misses (20 nm on M2 and M3) between the new wires and
-held ones, which the router does not check against held wiring; they stand in
-`signoff/pending`.
-
-The stage script of this commit routes in rounds, each checked by the router's
-own checker, with keep-outs at the held corners that the check finds (runs/011).
-Trials of it went from 19 misses to 2, both at the output pin of one spare whose
-every M2 track is taken by held wires that may not move; that spare and a second
-one like it are now left out. With them out, the route was clean in its third
-round: no marker of the router's checker names a changed net, 51 nets are
-rerouted, and the stage reads setup +40.7 ps at SS and hold +8.1 ps at FF
-(runs/011, trial 9). Every own check passes on it. Its whole sign-off run had
-passed 26 checks, with none failed and `routing`, `drc`, `ir` and `goals` still
-running, when this commit was made; release 1.2 stays open until such a run ends
-SIGNOFF PASS.
-
-A clone of commit a906831 built 1.0, 1.1 and 1.2 from an empty build folder with
-`make eco2` in 2 hours 11 minutes: 1.0's database and 1.1's database and GDS are
-equal to the releases byte for byte, 1.2 equals the layout of run 010, and each
-synthesis ran once (runs/011).
+The whole sign-off run of 1.2 (`signoff run signoff/llc_tag_eco2.toml --record`
+at commit 55308fd, runs/012) ended **SIGNOFF PASS** with 30 checks passed and nothing pending, on the
+layout that the stage script of commit 987a89e builds (unchanged at this commit),
+whose GDS has 165,173,652 bytes (SHA-256 ef6b01b9…). Its `[frozen]` table, with
+`base_layers` and every layer from V4 to M9, found 0 changes, and `routing` and
+`drc` passed: the 20 corner-to-corner spacing misses of the first layout (run 010)
+are gone since the stage routes in checked rounds (runs/011). Every own check
+passes on the same layout (`make eco2-own-checks`, runs/012). The figures in the
+table below are from these runs.
 
 Erratum of releases 1.0 and 1.1: a dead READ or READ_UNIQUE hit on a way whose
 entry was corrected on the read, and which already holds its new state at age 3, is
@@ -66,31 +48,29 @@ Release 1.1 (commit 89db82d) and release 1.0 (commit 8cbaddb) stay buildable and
 signed off: their RTL, flow, ECO stage, constraints and configurations are
 unchanged at this commit. The 1.1 ECO added a CONFIG write that clears
 SAMPLE_SKIPS or ERROR_COUNTS and the 57 spare islands, and its release run passed
-with 31 checks (runs/009). `signoff/pending` holds only the three rows of the 1.2
-spacing misses. RTL freeze of 1.0 stands at
+with 31 checks (runs/009). `signoff/pending` is empty. RTL freeze of 1.0 stands at
 commit f70a121, and the changes of 1.1 and 1.2 are kept as patches in `eco/eco1/`
 and `eco/eco2/`.
 
-| Figure | 1.1 (run 009) | 1.2 (run 010) |
+| Figure | 1.1 (run 009) | 1.2 (run 012) |
 |---|---|---|
-| Setup, `func`, SS / TT / FF | +41.0 / +171.1 / +226.8 ps | +40.1 / +171.2 / +226.6 ps |
-| Setup, `shift`, SS / TT / FF | +6,991.0 / +7,133.4 / +7,204.4 ps | +6,990.1 / +7,133.5 / +7,204.2 ps |
-| Hold, `func`, SS / TT / FF | +21.7 / +14.9 / +8.1 ps | +21.7 / +14.9 / +8.1 ps |
-| Hold, `shift`, SS / TT / FF | +21.7 / +14.9 / +8.1 ps | +21.7 / +14.9 / +8.1 ps |
-| Worst slew, FF (limit 320 ps) | wire6034/A 0.2853 ns | wire6034/A 0.2853 ns |
+| Setup, `func`, SS / TT / FF | +41.0 / +171.1 / +226.8 ps | +40.7 / +171.2 / +226.6 ps |
+| Setup, `shift`, SS / TT / FF | +6,991.0 / +7,133.4 / +7,204.4 ps | +6,990.7 / +7,133.5 / +7,204.2 ps |
+| Hold, `func` and `shift`, SS / TT / FF | +21.7 / +14.9 / +8.1 ps | +21.7 / +14.9 / +8.1 ps |
+| Worst slew, FF (limit 320 ps) | wire6034/A 285.3 ps | wire6034/A 285.3 ps |
 | Clock latency, skew and port skew (sign-off `clocks`) | 293.5, 60.6 and 36.0 ps | 293.5, 60.6 and 36.1 ps |
 | Clock insertion and skew (`check-clock-tree`) | 337.6 ps, 64.0 ps | 337.6 ps, 64.1 ps |
-| Static IR drop | 2.17% (15.2 mV) | 2.17% (15.2 mV) |
+| Static IR drop, VDD and VSS | 1.41%, 2.17% (15.2 mV) | 1.41%, 2.17% (15.2 mV) |
 | Power, workload | 144.15 mW | 144.15 mW |
 | Cells after synthesis (`synth_cells`) | 25,042 | 24,983 |
 | Cells placed, cell area | 30,748, 4,623.5 um2 | 30,748, 4,623.5 um2 |
-| Wire length, vias | 495,637 um, 332,817 | 496,701 um, 333,814 |
+| Wire length, vias | 495,637 um, 332,817 | 496,776 um, 333,781 |
 | Utilization (sign-off `placement`) | 54.12% | 54.12% |
 | SLVT share, hold-buffer share, idle power share | 12.06%, 5.44%, 12.64% | 12.06%, 5.44%, 12.64% |
 | Spare islands holding a free spare, worst distance | 57, 20.0 um | 57, 20.0 um; 21 of 570 spares used |
 | Cells added, removed, resized, moved | 1,172, 367, 0, 0 | 0, 0, 0, 0 |
-| Nets rerouted | 2,849 | 50 |
-| RTL simulation of the twelve runs | 13.9 s | 11.6 s |
+| Nets rerouted | 2,849 | 51 |
+| RTL simulation of the twelve runs | 13.9 s | 15.1 s |
 | Coverage, lines and branches | 100.0%, 99.1% | 100.0%, 99.1% |
 | Mutants caught, all and control | 93.3%, 90.0% | 93.3%, 90.0% |
 
@@ -99,7 +79,7 @@ which gave every figure of the recorded run again, and from `make own-checks` on
 same build (runs/007 and runs/008). The hand-off views in `views/` were written from
 that layout by `make views`, those of 1.1 in `views/eco1/` and those of 1.2 in
 `views/eco2/` from the ECO layouts. runs/009 gives every 1.1 figure against 1.0,
-and runs/010 every 1.2 figure against 1.1.
+and runs/012 every 1.2 figure against 1.1.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -134,24 +114,10 @@ figure `synth_cells` of runs/005), and the limit is held at twice that.
 
 ### What is open
 
-Release 1.2 is open in sign-off, with three rows in `signoff/pending`:
-
-- `routing` and `drc` of `llc_tag_eco2` find 20 corner-to-corner spacing misses
-  (M2 5, M3 15, 20 nm) between new wires of the patch and wires of other nets in
-  the layout of run 010. The stage holds every other net as special wiring so that
-  the router cannot move it, and the router checks no corner spacing, nor any
-  diagonal distance, against that wiring. Three attempts in run 010 (held vias as
-  rectangles, held shapes grown by 15 nm, held shapes as obstructions) missed. The
-  stage now routes in rounds, each in a session of its own, checks each with the
-  router's own checker in another session, and puts a keep-out strip at each held
-  corner that the check finds; where the router cannot finish, held nets that it
-  names and that may move are rerouted too (runs/011). Trials went from 19 misses
-  to 2, both at the output pin of `spare_34_nand2_1`, walled in by held wires that
-  may not move; without it, `spare_49_nand2_2` was walled in the same way. Both are
-  left out of the free spares in the stage script of this commit, whose route is
-  clean by the router's checker in its third round (runs/011, trial 9). A whole
-  sign-off run on that layout, the release run and a `make signoff` from an empty
-  folder remain to be made, in that order.
+Nothing is pending in sign-off. Two runs of release 1.2 remain to be recorded:
+`signoff run signoff/llc_tag_eco2.toml --release` on this commit, and one
+`make signoff` from an empty build folder that rebuilds 1.0, 1.1 and 1.2 and signs
+all three off in one run.
 
 These weaknesses stand and are listed where they are checked:
 
@@ -159,8 +125,13 @@ These weaknesses stand and are listed where they are checked:
   and signed all three off in one run. The make fault that redid 1.0's synthesis in
   the clean build of 1.1 is found and mended (a bare `.SECONDARY:` in
   `model/model.mk`, runs/010), and `make eco2` from an empty folder at a906831 ran
-  each synthesis once and gave 1.0 and 1.1 equal to their releases (runs/011); the
-  sign-offs and own checks of that run were not made.
+  each synthesis once and gave 1.0 and 1.1 equal to their releases (runs/011).
+- The layout of record of 1.2 was built by the stage script run by hand on a copy
+  of the 1.1 database equal to the released one; `make eco2` from an empty folder
+  has run only the stage script of a906831, whose layout it gave byte for byte.
+- The own checks of runs/012 ran in a dev folder without `design.json`, so the
+  idle-power check first failed there as unable to run; with the file that
+  `make eco2` writes copied in, it passed.
 - No mutant of the sign-off draw falls in the 1.2 logic. Each of its two changes
   was taken out by hand and the bench failed both times (doc/verification.rst).
 - Four mutants survive the mutants check (8, 9, 92 and 104). Each changes internal
@@ -237,5 +208,5 @@ package `rumur`.
 `build/` holds every result. Keep it as a link to a folder outside the checkout. A
 stage is redone when the content of its sources changes, not their dates. `.ci/run`
 installs what it needs and calls `make ci`. Run one step after another it would take
-about 28 minutes; in its two lanes it passed in 956 s on the CI machine at commit
-a906831.
+about 28 minutes; in its two lanes it passed in 1,047 s on the CI machine at commit
+ee2f312.
