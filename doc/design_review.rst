@@ -258,7 +258,7 @@ ECO was written. Four findings changed it.
        that change.
      - sign-off ``equiv`` of ``llc_tag_eco2``, and ``make
        eco2-register-changes`` (141 registers, against
-       ``eco/eco2/registers_changed.txt``), runs/010
+       ``eco/eco2/registers_changed.txt``), runs/010 and runs/012
    * - M2
      - Spares and tie nets are dont_touch, so the first edit stops with an ODB
        error. A spare input taken off its tie net and left without a net passes
@@ -268,7 +268,7 @@ ECO was written. Four findings changed it.
        edit and restores it. Unused inputs stay on the tie net.
      - the ECO stage's log, ``check-spare-distance`` on the 1.2 layout (marks,
        tie connections), and sign-off ``structure`` and ``lvs`` of
-       ``llc_tag_eco2`` (runs/010)
+       ``llc_tag_eco2`` (runs/010 and runs/012)
    * - M3
      - A dead READ hit on a corrected way whose entry already holds its new state
        at age 3 is not written back, so the corrected error stays in the macro and

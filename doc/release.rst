@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 changes release 1.1 by one metal-only ECO. A READ_UNIQUE hit no longer
+Release 1.2 is commit 5870589. It changes release 1.1 by one metal-only ECO. A READ_UNIQUE hit no longer
 takes the dead verdict, so a line that a core owns is not made the next victim,
 and a dead hit way is written back when its entry was corrected
 (doc/interface.rst, "Dead marking and corrected write-back (release 1.2)"). The
@@ -39,7 +39,8 @@ record.
        (``signoff run signoff/llc_tag_eco2.toml --record`` at commit 55308fd,
        run 012); ``[frozen]`` with ``base_layers`` and V4 to M9: 0 changes
    * - Release bars (``signoff run signoff/llc_tag_eco2.toml --release``)
-     - to be run on the commit whose README names release 1.2
+     - SIGNOFF PASS, 31 checks passed, ``record`` included, on commit 5870589,
+       whose README first names release 1.2 (run 012)
    * - Project's own checks (``make eco2-own-checks``)
      - all twelve pass: the eight of 1.0, the spare distance, the changed masks and
        the register changes (run 012)

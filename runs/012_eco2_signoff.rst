@@ -234,3 +234,26 @@ Masks
 
 ``check-masks`` against the 1.1 GDS: ``changed M1 M2 V1 V2 M3 V3 M4``; every other
 layer of the 39 in the files is the same, and no cell differs.
+
+Release run
+-----------
+
+``signoff run signoff/llc_tag_eco2.toml -D eco=build/eco2_dev -D start=build/eco1_dev2
+-j 7 --release`` on commit 5870589, whose README names release 1.2, on the same
+layout, from 06:06 to 07:13 (67 minutes), with the clean build below on the
+machine. The tool's last lines:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 3976 s
+   PASS  macros       15 of 15 items passed, 3991 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS llc_tag_eco2: 31 passed; not applicable: antenna, levels, faults
+
+Every check that passed in the record run passed again, and ``record`` found
+each of the 19 recorded figures within its bar (``6962.5, recorded as 6962.5``
+and so on); the figures line is the same as the record run's. Release 1.2 is
+commit 5870589.

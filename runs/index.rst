@@ -281,6 +281,16 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 0 routing violations, deck clean on 233 windows
      - 0 cells added, 21 spares used, 51 nets rerouted, 4,623.5 um2 cells
      - 012
+   * - ECO 2, release run (``--release``), release 1.2
+     - 5870589
+     - sign-off, SIGNOFF PASS (31 checks, ``record`` included)
+     - +40.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 routing violations, deck clean on 233 windows
+     - as the record run
+     - 012
 
 RTL freeze is declared at commit f70a121, after the clock-tree run of record 003.
 An RTL change after it needs a reason from a report, a review or a failing test.

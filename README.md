@@ -35,8 +35,11 @@ whose GDS has 165,173,652 bytes (SHA-256 ef6b01b9…). Its `[frozen]` table, wit
 `base_layers` and every layer from V4 to M9, found 0 changes, and `routing` and
 `drc` passed: the 20 corner-to-corner spacing misses of the first layout (run 010)
 are gone since the stage routes in checked rounds (runs/011). Every own check
-passes on the same layout (`make eco2-own-checks`, runs/012). The figures in the
-table below are from these runs.
+passes on the same layout (`make eco2-own-checks`, runs/012). The release run
+(`signoff run signoff/llc_tag_eco2.toml --release`) on commit 5870589, whose
+README first names release 1.2, ended SIGNOFF PASS with 31 checks, `record`
+included: release 1.2 is commit 5870589. The figures in the table below are from
+these runs.
 
 Erratum of releases 1.0 and 1.1: a dead READ or READ_UNIQUE hit on a way whose
 entry was corrected on the read, and which already holds its new state at age 3, is
@@ -114,10 +117,9 @@ figure `synth_cells` of runs/005), and the limit is held at twice that.
 
 ### What is open
 
-Nothing is pending in sign-off. Two runs of release 1.2 remain to be recorded:
-`signoff run signoff/llc_tag_eco2.toml --release` on this commit, and one
-`make signoff` from an empty build folder that rebuilds 1.0, 1.1 and 1.2 and signs
-all three off in one run.
+Nothing is pending in sign-off. One run remains to be recorded: a `make signoff`
+from an empty build folder that rebuilds 1.0, 1.1 and 1.2 and signs all three
+off in one run.
 
 These weaknesses stand and are listed where they are checked:
 
