@@ -257,3 +257,22 @@ Every check that passed in the record run passed again, and ``record`` found
 each of the 19 recorded figures within its bar (``6962.5, recorded as 6962.5``
 and so on); the figures line is the same as the record run's. Release 1.2 is
 commit 5870589.
+
+Layout picture
+--------------
+
+doc/layout_eco2.png was drawn again from this layout's DEF, after
+``scripts/layout_picture.py`` was changed to draw its first marked group over the
+second, so that the spares used (yellow) are no longer covered by the enlarged
+spares of their islands (green). The command, with ``USED`` the 21 names of
+``spares_used.txt`` joined by ``|``:
+
+.. code-block:: text
+
+   klayout -zz -r scripts/layout_picture.py -rd def=final.def -rd png=layout_eco2.png \
+       -rd marked="USED,spare_" -rd grow=1.5 -rd nets=rerouted_nets.txt
+
+It reported ``21 cells marked`` for the spares used, ``606 cells marked spare_*``
+(the 549 free spares and the 57 tie cells), and ``1750 wire shapes of 50 of 51
+nets``: one rerouted net has no wire shape that the script matched by name. That
+net was not identified.

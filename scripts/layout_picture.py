@@ -95,7 +95,11 @@ view.set_config("grid-visible", "false")
 view.show_layout(picture, False)
 view.clear_layers()
 colours = [("die", 0x000000, 1), ("physical", 0xd0d0d0, 0), ("logic", 0x2f7fbf, 0), ("macro", 0xc05020, 0)]
-colours += list(zip([f"marked{index}" for index in range(len(marked))], [0xf0c000, 0x20a040], [0, 0]))
+# A layer inserted later is drawn over the earlier ones, so the marked groups go in
+# from the last to the first: the first group (such as the spares used) stays on
+# top of the second (all spares), and the wires on top of both.
+marked_colours = list(zip([f"marked{index}" for index in range(len(marked))], [0xf0c000, 0x20a040], [0, 0]))
+colours += marked_colours[::-1]
 colours.append(("wires", 0xd020c0, 0))
 for name, colour, pattern in colours:
     props = lay.LayerPropertiesNode()

@@ -14,9 +14,8 @@ commit 449111b), built by `make signoff` from an empty build folder; macros in r
 logic in blue, fill and taps in grey. It is drawn by `scripts/layout_picture.py`.
 doc/layout_eco1.png shows the 1.1 layout, with the ECO's gates in yellow and the
 spare islands in green, drawn enlarged, and doc/layout_eco2.png the 1.2 layout of
-runs/011 (trial 9), with the rerouted nets in magenta and the spares in green; the
-spares used are drawn in yellow, but at this scale the enlarged free spares of
-their islands cover them.
+runs/011 (trial 9), with the rerouted nets in magenta, the spares in green and
+the 21 spares used in yellow over them (command in runs/012).
 
 ## Status
 
