@@ -274,5 +274,6 @@ spares of their islands (green). The command, with ``USED`` the 21 names of
 
 It reported ``21 cells marked`` for the spares used, ``606 cells marked spare_*``
 (the 549 free spares and the 57 tie cells), and ``1750 wire shapes of 50 of 51
-nets``: one rerouted net has no wire shape that the script matched by name. That
-net was not identified.
+nets``: the one without a shape is ``net4737``, which the stage removes since
+its buffer drives nothing after the edit (run 010); the DEF has no net of that
+name, and the buffer stays.
