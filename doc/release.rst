@@ -114,8 +114,11 @@ Open items of 1.2
    * - The layout of record was built by the stage script run by hand, on a copy
        of the 1.1 database equal to the released one
      - ``make eco2`` from an empty folder at a906831 gave run 010's layout again
-       byte for byte (runs/011); the stage script of 987a89e has not yet been run
-       by ``make eco2`` from an empty folder.
+       byte for byte (runs/011). A clean ``make signoff`` at 55308fd, with the
+       sources of this release, gave a 1.2 GDS that differs (c1981016…): the
+       stage script of this release orders its two spare buffers by comparing
+       SWIG handles, which are memory addresses, so its layout can change from run
+       to run. The script is mended after this release (runs/013).
    * - No mutant of the sign-off draw falls in the new logic
      - The draw is the command's. The two changes were each taken out by hand, and
        the bench failed both times (doc/verification.rst).

@@ -291,6 +291,16 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 0 routing violations, deck clean on 233 windows
      - as the record run
      - 012
+   * - ECO 2 stage, repeatability (fixed buffer order), on a clean 1.1 build
+     - f4c573b + stage fix
+     - stage routed, round 2 clean
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 markers on changed nets
+     - as run 012
+     - 013
 
 RTL freeze is declared at commit f70a121, after the clock-tree run of record 003.
 An RTL change after it needs a reason from a report, a review or a failing test.

@@ -378,9 +378,10 @@ proc distance {a b} {
 set buffers [dict get $free buf]
 set best_pair {}
 set best_cost inf
-foreach first $buffers {
-    foreach second $buffers {
-        if {$first >= $second} continue
+for {set i 0} {$i < [llength $buffers]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $buffers]} {incr j} {
+        set first [lindex $buffers $i]
+        set second [lindex $buffers $j]
         set cost [expr {[distance $write_point [centre $first]] + [distance $write_point [centre $second]]}]
         dict for {way spare} $way_spares {
             set cost [expr {$cost + min([distance [centre $spare] [centre $first]], [distance [centre $spare] [centre $second]])}]
@@ -391,6 +392,10 @@ foreach first $buffers {
         }
     }
 }
+# Pairs are taken by their places in the block's instance order, never by
+# comparing handles: a SWIG handle is a memory address, which differs between
+# runs, so that which spare became buffer 0 changed from run to run. Buffer 0 is
+# the one earlier in the instance order.
 set buffer_nets {}
 foreach buffer $best_pair index {0 1} {
     dict set free buf [lsearch -all -inline -not -exact [dict get $free buf] $buffer]
@@ -416,7 +421,13 @@ dict for {name pins} $before_pins {
         lappend changed_nets $net
     }
 }
-set changed_nets [lsort -unique $changed_nets]
+# Ordered by name: a SWIG handle is a memory address, which differs between
+# runs, so a list sorted by handle would order the round files differently.
+set changed_by_name {}
+foreach net $changed_nets {
+    dict set changed_by_name [$net getName] $net
+}
+set changed_nets [lmap name [lsort [dict keys $changed_by_name]] {dict get $changed_by_name $name}]
 
 # A net left with only its driver loses its wire and the net, and its cell stays
 # in place with its inputs connected.

@@ -128,8 +128,12 @@ These weaknesses stand and are listed where they are checked:
   `model/model.mk`, runs/010), and `make eco2` from an empty folder at a906831 ran
   each synthesis once and gave 1.0 and 1.1 equal to their releases (runs/011).
 - The layout of record of 1.2 was built by the stage script run by hand on a copy
-  of the 1.1 database equal to the released one; `make eco2` from an empty folder
-  has run only the stage script of a906831, whose layout it gave byte for byte.
+  of the 1.1 database equal to the released one. A clean `make signoff` at 55308fd
+  (same sources as release 1.2) built 1.0 and 1.1 equal to their releases but a
+  1.2 layout that was not (GDS c1981016… against ef6b01b9…): the stage chose the
+  order of its two spare buffers by comparing SWIG handles, which are memory
+  addresses and differ from run to run. The stage script is mended after release
+  1.2 (runs/013); what its run on the clean 1.1 database gave is in runs/013.
 - The own checks of runs/012 ran in a dev folder without `design.json`, so the
   idle-power check first failed there as unable to run; with the file that
   `make eco2` writes copied in, it passed.
