@@ -118,7 +118,9 @@ Open items of 1.2
        sources of this release, gave a 1.2 GDS that differs (c1981016…): the
        stage script of this release orders its two spare buffers by comparing
        SWIG handles, which are memory addresses, so its layout can change from run
-       to run. The script is mended after this release (runs/013).
+       to run. The script is mended after this release (runs/013); run by
+       ``make`` on a clean 1.1 build, it gave this release's GDS and DEF byte for
+       byte.
    * - No mutant of the sign-off draw falls in the new logic
      - The draw is the command's. The two changes were each taken out by hand, and
        the bench failed both times (doc/verification.rst).

@@ -62,14 +62,35 @@ Check run
 In a fresh clone at f4c573b, ``make final eco1`` from an empty build folder
 (14:08 to 16:36, 8 threads) gave 1.0 and 1.1 equal to their releases again:
 1.0 final.odb 76f820e3…, final.gds e9711241…; 1.1 final.odb 9489d668…,
-final.gds e240ae69…. The fixed stage script was then run on that 1.1 database by
+final.gds e240ae69…. The stage script of 118f994 was then put in that clone and run on that 1.1 database by
 ``make build/eco2/final.gds`` at 8 threads, from 16:42.
 
-Its log names ``spare_48_buf_1`` as ``eco2_dead_write_buffer_0`` and
-``spare_34_buf_1`` as ``eco2_dead_write_buffer_1``, as in the layout of record,
-and its second routing round left 0 markers. Whether its final.odb and final.gds
-equal those of runs/012 is not yet known at this commit.
+It ran from 16:42 to 17:03 (``make`` exit 0). Its log names ``spare_48_buf_1``
+as ``eco2_dead_write_buffer_0`` and ``spare_34_buf_1`` as
+``eco2_dead_write_buffer_1``, as in the layout of record; round 2 left 2 markers on
+changed nets in the whole-block check and round 3 routed clean with 13 held nets
+given keep-outs, as in run 011 trial 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - This run
+     - Layout of record (runs/012)
+   * - final.gds
+     - 165,173,652 bytes, ef6b01b9b8ff7af5…
+     - 165,173,652 bytes, ef6b01b9b8ff7af5… (equal)
+   * - final.def
+     - 182,171,954 bytes, 0b7b3b880281dc7e…
+     - 182,171,954 bytes, 0b7b3b880281dc7e… (equal)
+   * - final.odb
+     - 445,291,308 bytes, d6fe76a62485074f…
+     - 445,291,308 bytes, 6206251f2dc9b052… (not equal)
+
+The mended stage rebuilt the layout of record of release 1.2: its GDS and DEF are
+byte-equal to those of runs/012. The database is the same size but not the same
+bytes; where it differs was not read. Both the GDS and the DEF are written from it,
+so the difference is not in the layout's shapes or connections.
 
 Still open: a ``make signoff`` from an empty build folder at a commit with this
-script, with its verdicts, and a sign-off of the layout that it builds if that
-layout is not byte-equal to the layout of record.
+script, with its three verdicts and times.

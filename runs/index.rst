@@ -292,8 +292,8 @@ One row for each run that decided something. Slack is at the slow corner in the
      - as the record run
      - 012
    * - ECO 2 stage, repeatability (fixed buffer order), on a clean 1.1 build
-     - f4c573b + stage fix
-     - stage routed, round 2 clean
+     - 118f994
+     - stage routed, clean in round 3; GDS and DEF equal to release 1.2
      - n/a
      - n/a
      - n/a

@@ -133,7 +133,9 @@ These weaknesses stand and are listed where they are checked:
   1.2 layout that was not (GDS c1981016… against ef6b01b9…): the stage chose the
   order of its two spare buffers by comparing SWIG handles, which are memory
   addresses and differ from run to run. The stage script is mended after release
-  1.2 (runs/013); what its run on the clean 1.1 database gave is in runs/013.
+  1.2 (runs/013). The mended script, run by `make` on a clean 1.1 build, gave the
+  GDS and DEF of release 1.2 byte for byte (ef6b01b9…); its database differs in
+  bytes at the same size, and where was not read.
 - The own checks of runs/012 ran in a dev folder without `design.json`, so the
   idle-power check first failed there as unable to run; with the file that
   `make eco2` writes copied in, it passed.
