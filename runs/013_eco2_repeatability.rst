@@ -25,8 +25,8 @@ verdict; its files are gone with that machine. Before it stopped it had built:
      - c1981016…, 165,174,076 bytes
      - ef6b01b9…, 165,173,652 bytes (**not equal**)
 
-The two 1.2 DEF files differed in 849 lines, all in the wiring of changed nets on
-M2 to M4; the DRC, hold and electrical reports of the stage were equal, the
+The two 1.2 DEF files differed in 849 lines; those read were wiring on M2 to M4
+near changed nets, for example at (201 to 202, 45.8) um; the DRC, hold and electrical reports of the stage were equal, the
 setup report was not. ``spares_used.txt`` first differed at its line 6, the first
 buffer of the dead-write register. So ``make eco2`` did not rebuild the layout of
 record of 1.2 from committed files.
@@ -50,8 +50,10 @@ Fix
 
 ``eco/eco2/eco2.tcl`` now takes pairs by their places in the block's instance
 order (buffer 0 is the one earlier in that order) and sorts the changed nets by
-name. No other comparison or sort of handles is in ``eco2.tcl`` or
-``route_held.tcl`` (searched for ``lsort`` and comparisons). In the released 1.1
+name. No other ordering comparison or sort of handles was found in ``eco2.tcl``
+(read in full) or ``route_held.tcl`` (searched for ``lsort`` and comparisons);
+the handle comparisons left are tests of equality, which do not depend on the
+address. In the released 1.1
 database, ``spare_48_buf_1`` is instance 42 of the spare buffers and
 ``spare_34_buf_1`` is instance 56, so the rule makes ``spare_48_buf_1`` buffer 0,
 as in the layout of record (runs/012, "Spares used, by type and island").
@@ -63,13 +65,21 @@ In a fresh clone at f4c573b, ``make final eco1`` from an empty build folder
 (14:08 to 16:36, 8 threads) gave 1.0 and 1.1 equal to their releases again:
 1.0 final.odb 76f820e3…, final.gds e9711241…; 1.1 final.odb 9489d668…,
 final.gds e240ae69…. The stage script of 118f994 was then put in that clone and run on that 1.1 database by
-``make build/eco2/final.gds`` at 8 threads, from 16:42.
+``make build/eco2/final.gds`` at 8 threads, from 16:38.
 
-It ran from 16:42 to 17:03 (``make`` exit 0). Its log names ``spare_48_buf_1``
+It ran from 16:38 to 17:01 (``make`` exit 0). Its log names ``spare_48_buf_1``
 as ``eco2_dead_write_buffer_0`` and ``spare_34_buf_1`` as
 ``eco2_dead_write_buffer_1``, as in the layout of record; round 2 left 2 markers on
 changed nets in the whole-block check and round 3 routed clean with 13 held nets
-given keep-outs, as in run 011 trial 9.
+given keep-outs: the same round lines as run 011 trial 9. The routing region
+printed differs from the one in run 011's excerpt (top 141.2 um against 124.5 um),
+which is from the script as it stood at trial 9's first run. The finishing
+session printed:
+
+.. code-block:: text
+
+   final: slow setup wns 40.7 ps tns 0.0 ps, hold wns 21.6 ps tns 0.0 ps
+   final: fast setup wns 226.3 ps tns 0.0 ps, hold wns 8.1 ps tns 0.0 ps
 
 .. list-table::
    :header-rows: 1
