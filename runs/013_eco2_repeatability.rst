@@ -72,8 +72,8 @@ as ``eco2_dead_write_buffer_0`` and ``spare_34_buf_1`` as
 ``eco2_dead_write_buffer_1``, as in the layout of record; round 2 left 2 markers on
 changed nets in the whole-block check and round 3 routed clean with 13 held nets
 given keep-outs: the same round lines as run 011 trial 9. The routing region
-printed differs from the one in run 011's excerpt (top 141.2 um against 124.5 um),
-which is from the script as it stood at trial 9's first run. The finishing
+printed differs from the one in run 011's excerpt (top 141.2 um against 124.5 um);
+why was not read, and the GDS and DEF are equal all the same. The finishing
 session printed:
 
 .. code-block:: text
