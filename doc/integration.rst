@@ -159,9 +159,10 @@ Miss handling
 Fills arrive and victim records leave on the west edge. A fill must carry the
 transaction ID of its miss and echo the bypass bit and insertion age that the miss
 response gave. Miss handling must take victim records whether or not it can send a
-fill. A fill needs two free places in the four-entry victim queue before it is
+fill. A fill needs two free places in the eight-entry victim queue before it is
 accepted, so a ``victim_ready`` that waits for ``fill_ready`` can stop both
-channels.
+channels. While ``victim_ready`` and ``rsp_ready`` are high, a fill never waits for
+a place, and requests and fills together are accepted at one every two cycles.
 
 The line that a fill evicts leaves as a victim record of cause 0 with its state,
 whether it is clean or dirty. A record of cause 1 is a dirty line that an
@@ -248,8 +249,8 @@ flip-flops form chains of 300 or 301. The kit's scan flop has only an inverted
 output, so a chain inverts once for every flop. The chains of 301 flops (2, 4, 6,
 9, 11, 13 and 15) therefore invert the shifted data, and the chains of 300 do not.
 Placement writes each chain's flops in shift order, with its count of inversions,
-to ``scan_chains.txt`` beside the placed database (``build/flow/``). ``make views``
-does not copy that file.
+to ``scan_chains.txt`` beside the placed database (``build/flow/``), and
+``make views`` copies it to ``llc_tag_scan_chains.txt`` among the views.
 
 ``scan_en`` high selects shift, which is timed at 100 MHz. While it is high no SRAM
 macro is enabled, so shifting never writes a tag, weight or sampler macro.
@@ -299,6 +300,9 @@ first. ``make views-commit`` then copies the LEF and the three Liberty views int
    * - Constraints
      - ``llc_tag_func.sdc``, ``llc_tag_shift.sdc``
      - each mode's constraints as read on the final database
+   * - Scan chains
+     - ``llc_tag_scan_chains.txt``
+     - each chain's flops in shift order, with its count of inversions
 
 The kit's SRAM macros have no layout, so their cells are empty in the GDS. Each
 timing view is written in an OpenROAD session that has only its own corner loaded,

@@ -11,7 +11,8 @@ registers, with the cycle at which each output appears, so that you can verify
 the block from it. ``WAYS`` is 14, as doc/plan.rst derives.
 
 Every signal is synchronous to the rising edge of ``clk``. A transfer on a
-valid/ready channel takes place at an edge at which both are sampled high.
+valid/ready channel takes place at an edge at which both are sampled high. A valid,
+once high, stays high with its data unchanged until the transfer or a reset.
 
 Ports
 -----
@@ -595,10 +596,15 @@ A ready is also held low while the queue that the operation may use has no room
 left. The port is chosen first, so when the chosen port lacks room neither ready is
 offered. Each operation in flight keeps a place: a request one place in the response
 queue and one in the victim queue, a fill two places in the victim queue. Both
-queues hold four items, counting the output register. A place that an operation
+queues hold eight items, counting the output register. A place that an operation
 does not use is returned at its E5, or at E6 for a fill's second place. A place that
 is returned at an edge, or freed by a transfer at that edge, counts for the ready
 loaded at the same edge.
+
+While ``rsp_ready`` and ``victim_ready`` are high, the operations in flight keep at
+most six victim places when a ready is loaded, so no ready is held low for room.
+The block then accepts one request or fill every two cycles for as long as either
+is waiting, whatever the mix.
 
 Counted from the accepting edge E0 of an uncontended operation:
 
@@ -679,9 +685,11 @@ Reset and the clearing sweep
 The block has one clock and one reset. Let R0 be the first edge at which ``rst_n``
 is sampled low. ``req_ready`` and ``fill_ready`` are low after R0, and a transfer
 accepted at R0 is discarded with every operation in flight. ``rsp_valid``,
-``victim_valid`` and ``bank_cmd_valid`` are low after R1. A response, victim
-record or command that is sampled at R0 or R1 is one that was presented before the
-reset. Queued items are lost, and configuration registers take their reset values.
+``victim_valid`` and ``bank_cmd_valid`` are low after R1. In the cycle after R0
+each output shows what it would show without the reset, which can be an item first
+loaded at R0. Every item sampled at R0 or R1 belongs to an operation accepted
+before R0. Queued items are lost, and configuration registers take their reset
+values.
 
 At the first edge at which ``rst_n`` is sampled high again, the block starts the
 clearing sweep. It writes every tag entry as INVALID with zero tag and age, every
@@ -696,4 +704,6 @@ With ``scan_en`` high the block shifts its 16 scan chains from ``scan_in`` to
 ``scan_out`` at the shift clock of 100 MHz. Every flip-flop is on a chain, and each
 chain inverts an odd or even number of times as given by doc/plan.rst. While
 ``scan_en`` is high no macro is enabled, so shifting never writes a tag, weight or
-sampler macro. Before the chains are stitched, ``scan_out`` is held at 0.
+sampler macro. Shifting overwrites every flip-flop, so reset the block after scan
+shift before it takes traffic. Before the chains are stitched, ``scan_out`` is held
+at 0.

@@ -2,8 +2,8 @@ Design plan
 ===========
 
 ``llc_tag`` is the tag pipeline and perceptron reuse predictor of one slice of the
-last-level cache. A slice holds 2,048 sets of ``WAYS`` ways, and 64 slices make up
-the chip's 96 MB. The block looks up requests from the mesh stop, installs fills
+last-level cache. A slice holds 2,048 sets of ``WAYS`` ways of 64-byte lines, which
+is 1.75 MB at 14 ways, so 64 slices hold 112 MB. The block looks up requests from the mesh stop, installs fills
 from miss handling, sends displaced lines back to miss handling and tells the
 slice's data arrays what to read and write. It is implemented flat in ASAP7 at
 1.0 GHz. The behaviour at the ports is given in doc/interface.rst, and this page
@@ -76,7 +76,7 @@ Units
    * - ``tag_writeback``
      - encoding, error injection, write enables
    * - ``rsp_queue``, ``victim_queue``
-     - four-entry output queues, with the response hold behind queued victims
+     - eight-entry output queues, with the response hold behind queued victims
    * - ``bank_cmd_out``
      - data-bank command register
    * - ``reuse_predictor``

@@ -186,3 +186,34 @@ $(addsuffix /final.gds,$(ECO_BUILDS)): %/final.gds: %/final.odb %/klayout.lyt
 		-rd tech_file=$*/klayout.lyt -r $(ORFS_DIR)/util/def2stream.py 2>&1 | tee $*/logs/gds.log
 	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 		options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; layout.write(sys.argv[1], options)" $@
+
+# bad inputs of the ECO 2 scripts
+.PHONY: case-register-changes case-route-markers
+
+# Two small netlists that differ in one register's next state (flag): the
+# comparison must name exactly that register, and nothing on two equal ones.
+REGISTER_CHANGES = cd $(CHECKS_ROOT) && set -o pipefail && timeout 600 python3 eco/eco2/register_changes.py
+
+case-register-changes:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	$(REGISTER_CHANGES) tests/cases/register_changes_base.v tests/cases/register_changes_flag_changed.v --expect /dev/null \
+		--output $(CHECKS_BUILD)/cases/register_changes.txt --folder $(CHECKS_BUILD)/cases/register_changes \
+		| tee $(CHECKS_CASE_LOG); test $${PIPESTATUS[0]} -ne 0 || test 1 -eq 0
+	grep -qx 'register_changes: FAIL' $(CHECKS_CASE_LOG)
+	grep -qx 'register_changes: changed but not expected: flag' $(CHECKS_CASE_LOG)
+	test "$$(grep -c '^changed ' $(CHECKS_BUILD)/cases/register_changes.txt)" = 1
+	$(REGISTER_CHANGES) tests/cases/register_changes_base.v tests/cases/register_changes_base.v --expect /dev/null \
+		--output $(CHECKS_BUILD)/cases/register_changes_same.txt --folder $(CHECKS_BUILD)/cases/register_changes_same \
+		| tee $(CHECKS_BUILD)/cases/$@_same.log
+	grep -qx 'register_changes: PASS' $(CHECKS_BUILD)/cases/$@_same.log
+	grep -qx 'register_changes: 0 changed, 3 unchanged, 0 undecided' $(CHECKS_BUILD)/cases/$@_same.log
+
+# eco2's reading of the router's check: the markers on changed nets are listed,
+# the one between held nets is not, and a line of no known form stops it.
+case-route-markers:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	cd $(CHECKS_ROOT) && $(CHECKS_CASE_OPENROAD) tests/cases/route_markers.tcl | tee $(CHECKS_CASE_LOG)
+	grep -qx 'eco2: check found 3 markers, 2 on changed nets (tests/cases/route_markers.rpt)' $(CHECKS_CASE_LOG)
+	grep -qx 'marker: Corner Spacing | M2 | 225280 74376 225283 74394 | held_a eco2_new' $(CHECKS_CASE_LOG)
+	grep -qxF 'marker: Corner Spacing | M3 | 192762 79099 192780 79099 | held_d {rsp_word\[8\]}' $(CHECKS_CASE_LOG)
+	grep -q '^bad report: eco2: line not understood in tests/cases/route_markers_bad.rpt' $(CHECKS_CASE_LOG)

@@ -51,7 +51,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_scan.odb $(call stamp,$(FLOW_DIR)
 $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb $(call stamp,$(FLOW_DIR)/pdn.tcl)
 $(FLOW_BUILD)/3_global.odb: $(FLOW_BUILD)/2_pdn.odb $(call stamp,$(FLOW_DIR)/place_global.tcl) $(call stamp,$(FLOW_DIR)/scan_chains.tcl)
 $(FLOW_BUILD)/3_repair.odb: $(FLOW_BUILD)/3_global.odb $(call stamp,$(FLOW_DIR)/place_repair.tcl)
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_repair.odb $(call stamp,$(FLOW_DIR)/place_detail.tcl) $(call stamp,$(FLOW_DIR)/scan_chains.tcl)
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_repair.odb $(call stamp,$(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_chains.tcl)
 
 $(FLOW_BUILD)/1_scan.odb: STAGE_SCRIPT = scan_replace
 $(FLOW_BUILD)/2_floorplan.odb: STAGE_SCRIPT = floorplan

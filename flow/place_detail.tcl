@@ -5,6 +5,10 @@ source $::env(FLOW_DIR)/open.tcl
 
 detailed_placement
 optimize_mirroring
+
+# Add the spare islands in the sites left free, each island's inputs tied low.
+source $::env(FLOW_DIR)/spares.tcl
+add_spare_islands
 check_placement -verbose
 write_db $build/3_place.odb
 

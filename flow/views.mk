@@ -26,7 +26,7 @@ VIEWS_FORCE:
 $(VIEWS_DIR)/layout.txt: VIEWS_FORCE
 	@mkdir -p $(VIEWS_DIR)/logs
 	@for file in $(VIEWS_LAYOUT); do \
-		[ -f $$file ] || { echo "views: no $$file; build the layout first (make final, eco1 or eco2)"; exit 1; }; \
+		[ -f $$file ] || { echo "views: no $$file; build the layout first (make final)"; exit 1; }; \
 	done
 	@stat -L -c '%n %s %Y' $(VIEWS_LAYOUT) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

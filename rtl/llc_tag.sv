@@ -309,8 +309,12 @@ module llc_tag
     .sampler_busy          (sampler_busy)
   );
 
-  // Encode and write back
+  // Encode and write back. A READ_UNIQUE hit keeps age 0 whatever the verdict, so
+  // only a READ applies it.
   entry_t s4_install_entry;
+  logic   s4_dead_read;
+
+  assign s4_dead_read = s4_dead & (s4_op.opcode == OP_READ);
 
   always_comb begin
     s4_install_entry.tag   = s4_op.tag;
@@ -340,7 +344,8 @@ module llc_tag
     .s4_install_entry  (s4_install_entry),
     .s4_demand_hit     (s4_demand_hit),
     .s4_dead_write     (s4_dead_write),
-    .s4_dead           (s4_dead),
+    .s4_dead           (s4_dead_read),
+    .s4_corrected      (s4_corrected),
     .inject_mask       (inject_mask),
     .inject_way        (inject_way),
     .inject_armed      (inject_armed),

@@ -129,8 +129,8 @@ package llc_tag_pkg;
   localparam int INJ_ARMED_BIT   = 12;
 
   // queues and sweep
-  localparam int QUEUE_DEPTH = 4;
-  localparam int SEQ_W       = 3;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int SEQ_W       = 4;
   localparam int SWEEP_W     = 12;
 
   // operation carried down the pipeline

@@ -29,6 +29,7 @@ module tag_writeback
   input  logic                        s4_demand_hit,
   input  logic                        s4_dead_write,
   input  logic                        s4_dead,
+  input  logic   [WAYS-1:0]           s4_corrected,
 
   // error injection
   input  logic [CODE_W-1:0]           inject_mask,
@@ -60,7 +61,8 @@ module tag_writeback
   logic                          sweep_write;
 
   // Put in the installed entry, and apply the dead verdict to the hit way, which
-  // arrives registered at E4
+  // arrives registered at E4. A dead hit way is written when its entry changes or
+  // was corrected.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       dead_way[w] = s4_demand_hit & s4_hit_onehot[w] & s4_dead;
@@ -72,7 +74,7 @@ module tag_writeback
       if (dead_way[w]) begin
         near_entry[w].age = 2'd3;
       end
-      write_way[w]      = dead_way[w] ? s4_dead_write : s4_write[w];
+      write_way[w]      = dead_way[w] ? (s4_dead_write | s4_corrected[w]) : s4_write[w];
       inject_way_hit[w] = inject_armed & (inject_way == WAY_W'(w)) & write_way[w];
     end
   end

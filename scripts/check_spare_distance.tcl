@@ -7,7 +7,7 @@ set limit 30.0
 set share_low 0.9
 set share_high 2.5
 
-set database [setting CHECK_DB $project/build/eco1/final.odb]
+set database [setting CHECK_DB $flow_build/final.odb]
 if {![file exists $database]} {
     cannot_run $check "database $database does not exist"
 }

@@ -14,10 +14,10 @@ CHECKS_OPENROAD = cd $(CHECKS_ROOT) && set -o pipefail && timeout 3600 openroad 
 CHECKS_PYTHON = cd $(CHECKS_ROOT) && set -o pipefail && timeout 7200 python3
 
 OWN_CHECKS := check-utilization check-slvt-share check-hold-buffer-share check-clock-tree \
-	check-idle-power check-scan-shift check-xprop-reset check-integration
+	check-spare-distance check-idle-power check-scan-shift check-xprop-reset check-integration
 OWN_CHECK_CASES := case-utilization case-slvt-share case-hold-buffer-share case-clock-tree \
 	case-idle-power case-scan-shift case-xprop-reset case-integration case-spare-distance \
-	case-spare-inputs case-masks case-register-changes case-route-markers
+	case-spare-inputs case-masks
 
 .PHONY: own-checks own-check-cases checks-netlist $(OWN_CHECKS) $(OWN_CHECK_CASES)
 
@@ -47,8 +47,6 @@ check-clock-tree:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECKS_OPENROAD) scripts/check_clock_tree.tcl | tee $(CHECKS_BUILD)/clock_tree.log
 
-# Spare islands exist from release 1.1 on, so this check is left out of
-# OWN_CHECKS and is run on the ECO database (CHECK_DB, default build/eco1/final.odb).
 check-spare-distance:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECKS_OPENROAD) scripts/check_spare_distance.tcl | tee $(CHECKS_BUILD)/spare_distance.log
@@ -232,31 +230,3 @@ case-masks:
 	head -n 60 $(CHECKS_ROOT)/tests/cases/masks_after.gds.txt > $(CHECKS_BUILD)/cases/masks_cut.gds.txt
 	$(MASKS_CASE) $(CHECKS_BUILD)/cases/masks_cut.gds.txt | tee $(MASKS_CASE_LOG)_cut.log; test $${PIPESTATUS[0]} -eq 2
 	grep -qx 'masks: FAIL (cannot run)' $(MASKS_CASE_LOG)_cut.log
-
-# Two small netlists that differ in one register's next state (flag): the
-# comparison must name exactly that register, and nothing on two equal ones.
-REGISTER_CHANGES = cd $(CHECKS_ROOT) && set -o pipefail && timeout 600 python3 eco/eco2/register_changes.py
-
-case-register-changes:
-	@mkdir -p $(CHECKS_BUILD)/cases
-	$(REGISTER_CHANGES) tests/cases/register_changes_base.v tests/cases/register_changes_flag_changed.v --expect /dev/null \
-		--output $(CHECKS_BUILD)/cases/register_changes.txt --folder $(CHECKS_BUILD)/cases/register_changes \
-		| tee $(CHECKS_CASE_LOG); test $${PIPESTATUS[0]} -ne 0 || test 1 -eq 0
-	grep -qx 'register_changes: FAIL' $(CHECKS_CASE_LOG)
-	grep -qx 'register_changes: changed but not expected: flag' $(CHECKS_CASE_LOG)
-	test "$$(grep -c '^changed ' $(CHECKS_BUILD)/cases/register_changes.txt)" = 1
-	$(REGISTER_CHANGES) tests/cases/register_changes_base.v tests/cases/register_changes_base.v --expect /dev/null \
-		--output $(CHECKS_BUILD)/cases/register_changes_same.txt --folder $(CHECKS_BUILD)/cases/register_changes_same \
-		| tee $(CHECKS_BUILD)/cases/$@_same.log
-	grep -qx 'register_changes: PASS' $(CHECKS_BUILD)/cases/$@_same.log
-	grep -qx 'register_changes: 0 changed, 3 unchanged, 0 undecided' $(CHECKS_BUILD)/cases/$@_same.log
-
-# eco2's reading of the router's check: the markers on changed nets are listed,
-# the one between held nets is not, and a line of no known form stops it.
-case-route-markers:
-	@mkdir -p $(CHECKS_BUILD)/cases
-	cd $(CHECKS_ROOT) && $(CHECKS_CASE_OPENROAD) tests/cases/route_markers.tcl | tee $(CHECKS_CASE_LOG)
-	grep -qx 'eco2: check found 3 markers, 2 on changed nets (tests/cases/route_markers.rpt)' $(CHECKS_CASE_LOG)
-	grep -qx 'marker: Corner Spacing | M2 | 225280 74376 225283 74394 | held_a eco2_new' $(CHECKS_CASE_LOG)
-	grep -qxF 'marker: Corner Spacing | M3 | 192762 79099 192780 79099 | held_d {rsp_word\[8\]}' $(CHECKS_CASE_LOG)
-	grep -q '^bad report: eco2: line not understood in tests/cases/route_markers_bad.rpt' $(CHECKS_CASE_LOG)
