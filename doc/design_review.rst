@@ -285,7 +285,41 @@ ECO was written. Four findings changed it.
      - serious
      - ``make signoff`` builds the databases in order (1.0, 1.1, 1.2) and then runs
        the three sign-offs side by side, each at a pinned thread count.
-     - one ``make signoff`` from an empty build folder at the release commit,
-       not yet run; runs/010 gives the order as tried with stand-in tools, and
-       runs/011 ``make eco2`` from an empty folder, which built 1.0, 1.1 and 1.2
-       in order with each synthesis once
+     - runs/010 gives the order as tried with stand-in tools, and runs/011
+       ``make eco2`` from an empty folder, which built 1.0, 1.1 and 1.2 in order
+       with each synthesis once. No ``make signoff`` from an empty folder ran
+       all three to a verdict. From release 1.3, ``make signoff`` builds one
+       layout.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of the 1.2 RTL with larger output queues. The place
+rule of 1.2 was worked through with sustained workloads at both receivers ready,
+and it could not give the required rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A fill keeps two of the four victim places from its acceptance to its E5
+       and E6, so at most two fills are in flight. READ misses each answered by
+       its fill were accepted at one every three cycles, and a stream of fills at
+       one every four, against the required one every two.
+     - serious
+     - Both queues hold eight places. When a ready is loaded, the operations in
+       flight keep at most six victim places, so a fill always finds its two.
+     - the three fill-rate cases of the ``contend`` run and the lookup interval
+       of the ``workload`` run, both failing with four places
+       (doc/verification.rst)
+
+The RTL change adds flops, so it cannot be made in metal on the 1.2 layout. The
+patches of 1.1 and 1.2 are folded into ``rtl/`` and the bench, and ``make
+signoff`` builds and signs off the one layout of 1.3, with spare islands added by
+detailed placement. The ECO stages stay in ``eco/`` and run at commit dfa873b.

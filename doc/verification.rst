@@ -68,8 +68,9 @@ port's ready must be high when the port has room and the cycle is not one of the
 four after a CONFIG, and both readies must be low otherwise. The two readies are
 never high together.
 
-The testbench also counts the places held in each queue, four of them in each,
-including the output register. A request holds one response place until its
+The testbench also counts the places held in each queue, including the output
+register. Each queue has ``QUEUE_DEPTH`` places, eight, which the testbench takes
+from ``llc_tag_pkg``. A request holds one response place until its
 response is taken and one victim place, and a fill holds two victim places. A
 place that becomes a record is held until the record is taken, and an unused place
 is returned at E5 (a fill's second place at E6). A place returned at an edge, or
@@ -110,9 +111,11 @@ an owed output has not appeared 3,000 cycles after the traffic stops.
      - What it checks above the common checks
    * - ``+test=workload +seed=1``
      - Warms six sets up, then runs 600 cycles of requests alone with
-       ``rsp_ready`` and ``victim_ready`` high and fills held back, 1,400 cycles
-       of requests and fills, and 2,200 idle cycles with the clock running.
-     - Throughput over the request-only part, latency of every uncontended hit
+       ``rsp_ready`` and ``victim_ready`` high and fills held back, and 1,400
+       cycles of requests and fills. Then 200 READ misses back to back, each
+       answered by its fill as soon as its response is taken, 200 bypass fills
+       back to back, and 2,200 idle cycles with the clock running.
+     - Throughput in three sustained windows, latency of every uncontended hit
        and response, and the power windows (figures below).
    * - ``+test=reset_mid +seed=2``
      - Random traffic with backpressure and CONFIG writes, a one-cycle reset in
@@ -165,12 +168,19 @@ an owed output has not appeared 3,000 cycles after the traffic stops.
        READ of that line two and four cycles after the evicting fill, with an
        INVALIDATE of another dirty line. Repeats it with the next victim made
        dirty by a WRITEBACK, INVALIDATE and READ_UNIQUE. Queues two dirty victim
-       records and holds a READ of the second one's line behind zero to three
+       records and holds a READ of the second one's line behind zero to seven
        responses under ``rsp_ready`` low, passes a fill, then lets miss handling
        take the first record alone before the responses ahead leave. Then dirty
-       traffic with ``victim_ready`` high a quarter of the time.
-     - Responses held behind queued victims of their line, at any depth of the
+       traffic with ``victim_ready`` high a quarter of the time. Then each queue
+       is filled to its depth behind a stalled receiver. Evicting fills leave
+       two victim places, WRITEBACK misses take them in turn, each from the
+       place returned at the E5 of the one before, one more evicting fill and a
+       dirty INVALIDATE take the rest, and WRITEBACKs wait behind them.
+       WRITEBACK misses then fill the response queue, and a fill passes the
+       requests that wait.
+     - Responses held behind queued victims of their line, at every place of the
        response queue, own dirty victim of an INVALIDATE, victim queue order.
+       Both queues reach their depth, and the readies wait for room.
    * - ``+test=opcodes +seed=7``
      - Reads and writes of all sixteen register numbers, WRITEBACK and INVALIDATE
        on clean and dirty hits and on misses, READ and READ_UNIQUE state
@@ -182,7 +192,14 @@ an owed output has not appeared 3,000 cycles after the traffic stops.
    * - ``+test=contend +seed=8``
      - Random traffic with many misses and fills sent without delay, so that both
        ports wait together, with receivers ready and then with backpressure.
-     - Turn taking under contention (at least 200 cycles with both waiting).
+       Then three cases with both receivers ready. 400 READ misses are offered
+       back to back, each to a new line of a set with a free way, and each is
+       answered by its fill (SHARED_CLEAN, with the response's bypass and age)
+       as soon as its response is taken. 200 bypass fills follow alone, back to
+       back, and then 400 READ hits of those lines and 400 bypass fills, both
+       offered back to back.
+     - Turn taking under contention (at least 200 cycles with both waiting). In
+       each of the three cases, one acceptance every 2 cycles.
    * - ``+test=config +seed=9``
      - Threshold and enable writes between two otherwise equal requests, a
        sampled-set change, then random CONFIG writes in mid-traffic.
@@ -220,15 +237,48 @@ an owed output has not appeared 3,000 cycles after the traffic stops.
        the old value in the neighbouring slot, and one four cycles earlier sees
        none of it.
 
+``+test=fill_rate`` runs the three cases of ``contend`` alone, directly after the
+sweep. It is not in the run list, because the sign-off command takes twelve runs
+at most.
+
 Figures
 -------
 
 The workload run prints the figures below. Latencies are counted in edges from
 the accepting edge to the first edge at which the receiver samples the output, and
-only for operations that met no queue, hold or backpressure. The interval is taken
-over the request-only part of the busy window, because the specification lets a
-fill wait for its two victim queue places. The power windows are the busy window
-and the idle window.
+only for operations that met no queue, hold or backpressure. The power windows are
+the busy window and the idle window.
+
+The lookup interval is the worst of three sustained windows, all with ``rsp_ready``
+and ``victim_ready`` high. A window's interval is the number of cycles from its
+first acceptance to its last, divided by the number of acceptances less one, and
+requests and fills both count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Traffic
+     - Ends at
+     - Interval (cycles)
+   * - requests alone
+     - the first 600 cycles of the busy window, fills held back
+     - the last acceptance
+     - 2.000
+   * - misses and fills
+     - 200 READ misses back to back, each answered by its fill as soon as its
+       response is taken
+     - the acceptance of the last READ, since the fills after it are not
+       offered back to back
+     - 2.000
+   * - fills alone
+     - 200 bypass fills back to back
+     - the last acceptance
+     - 2.000
+
+The run fails when the worst interval is above 2 cycles. The intervals above and
+the figures below are those of the workload run in the bench check of
+``signoff run signoff/llc_tag.toml --only lock,design,bench``.
 
 .. list-table::
    :header-rows: 1
@@ -247,10 +297,10 @@ and the idle window.
      - 6
    * - ``busy_start_ns``, ``busy_end_ns``
      -
-     - 4963.5, 6962.5
+     - 4961.5, 6960.5
    * - ``idle_start_ns``, ``idle_end_ns``
      -
-     - 6977.5, 9176.5
+     - 8173.5, 10372.5
 
 Running the testbench
 ---------------------
@@ -264,22 +314,27 @@ cell, and the two tb/ files::
      tb/llc_tag_model.sv tb/llc_tag_tb.sv
    build/tb/obj/Vllc_tag_tb +test=errors +seed=5 +period_ns=1
 
-Each run takes well under a second of simulation at RTL. The stimulus comes from
+The twelve runs take 7.7 s of RTL simulation together in the sign-off command,
+4.3 s of it in ``errors`` and 2.4 s in ``config``, and every other run well under a
+second. The stimulus comes from
 the testbench's own generator seeded by ``+seed``, so a run repeats exactly
 whatever the simulator's random seed is.
 
 To run the bench at another ``WAYS``, copy rtl/ and tb/ to a scratch folder,
 change the parameter default in ``llc_tag.sv`` and the ``WAYS`` of the model to
-the same value, and build from the copies. All twelve runs passed in this way at
-10, 11, 12 and 13 ways, and at 14 ways from the repository.
+the same value, and build from the copies. All twelve runs and ``+test=fill_rate``
+passed in this way at 10, 11, 12 and 13 ways, and at 14 ways from the repository,
+with an interval of 2.000 cycles in every window and case.
 
 Checks seen to fail
 -------------------
 
 Ten plusargs feed the testbench deliberately bad input, to show that its own
 checks fire. They are not part of the run list. The first five were run with
-``+test=workload +seed=1`` and the others with ``+test=contend +seed=8``. Each run
-ended in ``BENCH FAIL`` with the message given.
+``+test=workload +seed=1``, ``turn`` and ``parity`` with ``+test=contend +seed=8``,
+and ``room``, ``late_return`` and ``offer`` with ``+test=victim_hold +seed=6``,
+whose last cases fill both queues to their depth. Each run ended in ``BENCH FAIL``
+with the message given.
 
 .. list-table::
    :header-rows: 1
@@ -306,21 +361,47 @@ ended in ``BENCH FAIL`` with the message given.
        ``+test=victim_hold +seed=6``, ``victim record of operation accepted at
        ... not presented, owed since E5``)
    * - ``+selftest=room``
-     - queues counted as three places
-     - ``req_ready offered with ...`` and ``fill_ready offered with ...``
+     - queues counted as one place fewer than ``QUEUE_DEPTH``
+     - ``req_ready offered with 7 response and 4 victim places held, queues hold
+       7``, and ``fill_ready offered with ...``
    * - ``+selftest=late_return``
      - a place returned at an edge counted as free only for the next ready
-     - ``fill_ready offered with 3 response and 3 victim places held, a fill needs
-       2 of 4``
+     - ``req_ready offered with 1 response and 8 victim places held, queues hold
+       8``
    * - ``+selftest=turn``
      - the turn expected for the wrong port
      - ``fill_ready offered although the request port was chosen``
    * - ``+selftest=offer``
-     - queues counted as five places
-     - ``no ready offered before a read slot to the chosen fill port``
+     - queues counted as one place more than ``QUEUE_DEPTH``
+     - ``no ready offered before a read slot to the chosen request port with 8
+       response and 4 victim places held``
    * - ``+selftest=parity``
      - read slots expected one cycle off
      - ``ready offered in the cycle before a write slot``
+
+The interval checks were seen to fail on a copy of the repository with four places
+in each queue (``QUEUE_DEPTH = 4`` and ``SEQ_W = 3`` in ``llc_tag_pkg.sv``), in the
+bench check of ``signoff run signoff/llc_tag.toml --only lock,design,bench``. The
+``workload`` and ``contend`` runs ended in ``BENCH FAIL`` and the other ten passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window or case
+     - Interval (cycles)
+   * - ``workload``
+     - requests alone, misses and fills, fills alone
+     - 2.000, 2.987, 3.990 (``FIGURE lookup_interval_cycles 3.990``)
+   * - ``contend``
+     - 400 READ misses with their fills
+     - 2.994 (796 acceptances over 2,380 cycles)
+   * - ``contend``
+     - 200 bypass fills alone
+     - 3.990 (200 acceptances over 794 cycles)
+   * - ``contend``
+     - 400 READ hits beside 400 bypass fills
+     - 2.999 (800 acceptances over 2,396 cycles)
 
 Mutants
 -------
@@ -329,11 +410,10 @@ The mutants check of ``signoff`` draws 30 mutants over all modules and 20 more i
 control logic, and repeats the twelve runs above on each. A mutant is caught when
 a run fails or hangs. The bars are 26 of 30 and 14 of 20.
 
-The latest run (``signoff run signoff/llc_tag.toml -j 4 --only
-bench,coverage,mutants --out build/tb_mut/signoff``) caught 28 of 30 mutants over
-all modules and 18 of 20 in control logic, and passed. It drew the same mutants as
-the run before it and gave each the same verdict. Six survivors of earlier runs
-were answered with the stimulus named below:
+The latest run (``signoff run signoff/llc_tag.toml -j 6 --only
+lock,design,bench,coverage,mutants``) caught 28 of 30 mutants over all modules and
+18 of 20 in control logic, and passed. Seven survivors of earlier runs were
+answered with the stimulus named below:
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +429,11 @@ were answered with the stimulus named below:
    * - syndrome bit 4 stuck at 0 in one column compare of way 9
      - ``errors``, double errors of a data bit and a check bit in way 9
    * - hold sequence of the last response-queue entry not loaded at its push
-     - ``victim_hold``, a READ held behind the second record with three responses
+     - ``victim_hold``, a READ held behind the second record with seven responses
        ahead
+   * - cause bit 1 of the fifth victim-queue place inverted in the line compare
+       that holds a response
+     - ``victim_hold``, a READ held behind the eviction of its line at each place
    * - one stage of the age compare of the victim choice inverted
      - ``forward``, the five ageing patterns
 
@@ -423,7 +506,7 @@ own proof of them was left undecided. The numbers are those of
        (rtl/victim_queue.sv, line 93).
      - survived
      - The push, hold and pop sequence numbers are all the pop count plus an
-       offset, and the response queue compares them only for equality, modulo 8.
+       offset, and the response queue compares them only for equality, modulo 16.
        A start value of 1 moves every one of them by one, so every held response
        is released at the same edge.
      - none, equivalent at the ports
@@ -442,7 +525,7 @@ own proof of them was left undecided. The numbers are those of
        Each changes only a RAM's idle pins, unused reads or order of words, or
        scan mode"
    * - 24
-     - Bit 4 of the tag macro address inverted (rtl/tag_writeback.sv, line 126).
+     - Bit 4 of the tag macro address inverted (rtl/tag_writeback.sv, line 128).
      - set aside
      - One address bit of the tag macros is inverted at every access, so each
        way holds its words in another order. The command sets aside such a
@@ -458,6 +541,11 @@ own proof of them was left undecided. The numbers are those of
        operation that read the macros uses them.
      - not applicable
      - latest run, proved equivalent
+
+The bench and lockstep runs in the table and below were made on the RTL with four
+places in each queue and 3-bit sequence numbers, and were not repeated with eight
+places. The arguments hold for eight places. The latest run drew the same seven
+mutants and gave each the same verdict.
 
 The survivors were checked in two ways, both in scratch folders outside the
 repository. You can repeat any mutant run with the ``.cmd`` file beside its log in
@@ -505,13 +593,11 @@ it is not part of the testbench. Each mutant was run with seeds 1, 2 and 3 for
 Coverage
 --------
 
-The latest coverage run (``signoff run signoff/llc_tag.toml -j 4 --only
-bench,coverage,mutants --out build/tb_mut/signoff``) reached 100% of lines (584 of
-584) and 99.5% of branches (212 of 213). The one branch not taken is the
-saturation of a count in ``config_regs``
-(``return sum[COUNT_W] ? '1 : sum[COUNT_W-1:0];``). It needs 65,535 skipped
-sampler accesses or counted tag errors, far longer than any run. It can be
-reached from the ports, so it is not excluded.
+The latest coverage run (``signoff run signoff/llc_tag.toml -j 6 --only
+lock,design,bench,coverage,mutants``) reached 100% of lines (589 of 589) and 99.1%
+of branches (217 of 219). The two arms not taken are the counts of an event in the
+clearing cycle of a counter (``config_regs.sv`` lines 131 and 132), which no
+stimulus at the ports reaches, as the section on release 1.1 explains.
 
 Listed misses
 -------------

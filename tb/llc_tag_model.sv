@@ -222,6 +222,12 @@ package llc_tag_model_pkg;
         4'd5: sample_select = value[4:0];
         4'd6: inject_low = value;
         4'd7: inject_high = value[12:0] & 13'h1f7f;
+        // a write clears a counter, whatever the data
+        4'd8: sample_skips = '0;
+        4'd9: begin
+          corrected_count = '0;
+          uncorrectable_count = '0;
+        end
         default: ;
       endcase
     endfunction
@@ -275,6 +281,7 @@ package llc_tag_model_pkg;
         bit [1:0] f = from_macro ? fault[set][w] : 2'd0;
         if (f != 2'd0) macro_faults++;
         if (f == 2'd3) unspecified_faults++;
+        // a corrected way is written back, also under a dead hit that leaves it unchanged
         if (f == 2'd1) begin
           corrected[w] = 1;
           write_mask[w] = 1;
@@ -440,7 +447,8 @@ package llc_tag_model_pkg;
           end
           OP_READ_UNIQUE: begin
             new_state = {old_state[2], 2'b10};
-            new_age = dead ? 2'd3 : 2'd0;
+            // a line taken for ownership is never marked dead
+            new_age = 2'd0;
             r.commands = 1;
             r.command0 = bank_command(CMD_READ, hit_way, set, id);
             r.command0_delay = 5;

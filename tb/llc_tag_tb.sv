@@ -122,6 +122,7 @@ module llc_tag_tb;
   int        line_requests [bit [37:0]];
 
   // stimulus allocation
+  localparam int LONE_FILL_ID = 112;
   bit        id_busy [128];
   bit [79:0] id_flit [128];
   bit        locked_line [bit [37:0]];
@@ -149,6 +150,7 @@ module llc_tag_tb;
   int     fill_delay_min = 0;
   int     fill_delay_max = 3;
   int     fill_spacing = 0;
+  bit     fills_with_steps = 1'b0;
   int     rsp_ready_percent = 100;
   int     victim_ready_percent = 100;
   bit     rsp_ready_low = 1'b0;
@@ -179,6 +181,8 @@ module llc_tag_tb;
   bit     sweep_waiting = 1'b0;
   bit     outputs_trusted = 1'b0;
   int     resets_done = 0;
+  int     reset_step = -1;
+  int     reset_delay = 0;
   longint first_offer_edge = NEVER;
   bit     first_access_pending = 1'b0;
   int     discarded = 0;
@@ -193,7 +197,7 @@ module llc_tag_tb;
   int     fill_wait = 0;
 
   // queue places behind the readies
-  int     queue_places = 4;
+  int     queue_places = llc_tag_pkg::QUEUE_DEPTH;
   longint place_returns [$];
   int     held_responses = 0;
   int     held_victims = 0;
@@ -203,6 +207,8 @@ module llc_tag_tb;
   int     n_turn_from_one = 0;
   bit     slot_parity = 1'b0;
   int     n_no_room = 0;
+  int     max_responses_held = 0;
+  int     max_victims_held = 0;
   int     n_offers = 0;
 
   // statistics
@@ -231,11 +237,13 @@ module llc_tag_tb;
   longint measure_first = NEVER;
   longint measure_last = NEVER;
   int     measure_count = 0;
+  int     measure_fills = 0;
   real    busy_start_ns = 0.0;
   real    busy_end_ns = 0.0;
   int     bubbles = 0;
   int     bubbles_waiting = 0;
   longint req_waiting_since = 0;
+  longint fill_waiting_since = 0;
 
   // pseudo-random numbers, independent of the simulator's own generator
   bit [63:0] rng_state = 64'h9e3779b97f4a7c15;
@@ -268,6 +276,7 @@ module llc_tag_tb;
   endfunction
 
   function automatic string describe_response(bit [63:0] r);
+    if (r[10:7] == OP_CONFIG) return $sformatf("id=%0d op=%0d value=%h low=%h", r[6:0], r[10:7], r[63:32], r[31:11]);
     return $sformatf("id=%0d op=%0d hit=%0d way=%0d state=%0d byp=%0d age=%0d dead=%0d sum=%0d corr=%0d unc=%0d poison=%h set=%h bad=%0d top=%h",
                      r[6:0], r[10:7], r[11], r[15:12], r[18:16], r[19], r[21:20], r[22], $signed(r[31:23]),
                      r[32], r[33], r[47:34], r[58:48], r[59], r[63:60]);
@@ -537,7 +546,8 @@ module llc_tag_tb;
           fill_presented = 1;
         end
       end
-      if (!fill_presented && fills.size() > 0 && (seq.size() == 0 || random_traffic) && fills[0].due <= next_edge &&
+      if (!fill_presented && fills.size() > 0 && (seq.size() == 0 || random_traffic || fills_with_steps) &&
+          fills[0].due <= next_edge &&
           next_edge - last_fill_accept >= longint'(fill_spacing)) begin
         fill_data = fills[0].data;
         fills.pop_front();
@@ -560,6 +570,17 @@ module llc_tag_tb;
         rst_n = 1'b0;
         reset_left = reset_length;
         reset_request = 0;
+      end
+    end
+
+    // reset a set number of edges after a directed step is accepted, or at its accepting edge
+    if (reset_step >= 0) begin
+      bit go = reset_delay == 0 ? req_from_seq && req_step == reset_step && req_valid && req_ready :
+               step_edge.exists(reset_step) && step_edge[reset_step] + longint'(reset_delay) == next_edge;
+      if (go) begin
+        rst_n = 1'b0;
+        reset_left = reset_length;
+        reset_step = -1;
       end
     end
   endtask
@@ -936,16 +957,21 @@ module llc_tag_tb;
         turn_fill = req_fire ^ (selftest == "turn");
         turn_from_one = !(prev_req_valid && prev_fill_valid);
         if (measuring && measure_first != NEVER && e - last_accept > 2) begin
+          bit req_waited = req_waiting_since <= last_accept + 1;
+          bit fill_waited = fill_waiting_since <= last_accept + 1;
+          string waiting = "fill";
+          if (req_waited) waiting = fill_waited ? "request and the fill" : "request";
           bubbles++;
-          if (req_waiting_since <= last_accept + 1) bubbles_waiting++;
-          if (bubbles_waiting <= 5 && req_waiting_since <= last_accept + 1)
-            $display("[%0d] gap of %0d cycles with a request waiting, last fill accepted at %0d, victims owed %0d, responses owed %0d",
-                     e, e - last_accept, last_fill_accept, victim_expected.size(), rsp_expected.size());
+          if (req_waited || fill_waited) bubbles_waiting++;
+          if (bubbles_waiting <= 5 && (req_waited || fill_waited))
+            $display("[%0d] gap of %0d cycles with the %s waiting, last fill accepted at %0d, victims owed %0d, responses owed %0d",
+                     e, e - last_accept, waiting, last_fill_accept, victim_expected.size(), rsp_expected.size());
         end
         if (measuring) begin
           if (measure_first == NEVER) measure_first = e;
           measure_last = e;
           measure_count++;
+          if (fill_fire) measure_fills++;
         end
         last_accept = e;
       end
@@ -977,8 +1003,11 @@ module llc_tag_tb;
       if (place_returns[k] > e || (selftest == "late_return" && place_returns[k] == e)) held_victims++;
     end
     while (place_returns.size() > 0 && place_returns[0] <= e) void'(place_returns.pop_front());
+    if (held_responses > max_responses_held) max_responses_held = held_responses;
+    if (held_victims > max_victims_held) max_victims_held = held_victims;
 
     if (!req_valid || req_fire) req_waiting_since = e + 1;
+    if (!fill_valid || fill_fire) fill_waiting_since = e + 1;
     prev_req_valid = req_valid;
     prev_fill_valid = fill_valid;
     rst_prev = rst_n;
@@ -1022,6 +1051,25 @@ module llc_tag_tb;
     while (reset_request) @(posedge clk);
     resets_done++;
     $display("[%0d] reset %0d requested, %0d edges low", edge_count, resets_done, length);
+  endtask
+
+  // Reset a given number of edges after a directed step is accepted
+  task automatic reset_after(int step, int delay, int length);
+    int waited = 0;
+    reset_length = length;
+    reset_delay = delay;
+    reset_step = step;
+    while (reset_step >= 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (reset_step >= 0) begin
+      fail($sformatf("bench: step %0d not accepted for a reset %0d edges later", step, delay));
+      reset_step = -1;
+      return;
+    end
+    resets_done++;
+    $display("[%0d] reset %0d at E%0d of step %0d, %0d edges low", edge_count, resets_done, delay, step, length);
   endtask
 
   function automatic void progress(string phase);
@@ -1103,14 +1151,142 @@ module llc_tag_tb;
     random_traffic = 0;
   endtask
 
+  // Start a throughput window at the next acceptance
+  function automatic void start_window();
+    measuring = 1;
+    measure_first = NEVER;
+    measure_last = NEVER;
+    measure_count = 0;
+    measure_fills = 0;
+    bubbles = 0;
+    bubbles_waiting = 0;
+  endfunction
+
+  // Close the window and give the mean interval between its acceptances
+  function automatic real close_window(string what);
+    int cycles = int'(measure_last - measure_first);
+    real interval = measure_count > 1 ? real'(cycles) / real'(measure_count - 1) : 0.0;
+    measuring = 0;
+    $display("[%0d] %s: %0d acceptances (%0d fills) over %0d cycles, interval %0.3f cycles, %0d longer gaps (%0d with a port waiting)",
+             edge_count, what, measure_count, measure_fills, cycles, interval, bubbles, bubbles_waiting);
+    return interval;
+  endfunction
+
+  // Check a sustained window against the specification's rate
+  function automatic void expect_interval(real interval, string what);
+    if (interval > 2.0) fail($sformatf("%s: one acceptance every %0.3f cycles, spec: one lookup every 2 cycles", what, interval));
+  endfunction
+
+  // Whether a set has an invalid way and does not hold the line
+  function automatic bit free_for(bit [37:0] line);
+    int set = int'(line[10:0]);
+    bit free = 0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (model.state[set][w] == ST_INVALID) free = 1;
+      else if (model.tag[set][w] == line[37:11]) return 0;
+    end
+    return free;
+  endfunction
+
+  // Reserve transaction IDs for fills with no miss behind them, so that no request takes one
+  function automatic void reserve_fill_ids(bit reserve);
+    for (int id = LONE_FILL_ID; id < 128; id++) begin
+      if (reserve && id_busy[id]) fail($sformatf("bench: ID %0d in flight, not free for lone fills", id));
+      id_busy[id] = reserve;
+      id_flit[id] = '0;
+    end
+  endfunction
+
+  // Queue bypass fills of new lines, one a set, offered back to back with no miss behind them
+  function automatic void queue_bypass_fills(int first_set, int count);
+    for (int k = 0; k < count; k++) begin
+      bit [37:0] line = line_of((first_set + k) % SETS, 3);
+      int id = LONE_FILL_ID + k % (128 - LONE_FILL_ID);
+      fills.push_back('{data: make_fill(line, ST_SHARED_CLEAN, id, 1'b1, 2'd2), due: 0});
+    end
+  endfunction
+
+  // READ misses back to back, each to a new line of its own set with a free way, each answered by its fill
+  // (SHARED_CLEAN, the response's verdict) as soon as the response is taken
+  task automatic stream_misses(int first_set, int count, ref bit [37:0] lines [$], output real interval);
+    int steps [$];
+    int set = first_set;
+    int missed = 0;
+    int filled = 0;
+    lines.delete();
+    for (int k = 0; k < count; k++) begin
+      bit [37:0] line = line_of(set, 3);
+      while (!free_for(line)) begin
+        set = (set + 1) % SETS;
+        line = line_of(set, 3);
+      end
+      lines.push_back(line);
+      fill_state_override[line] = ST_SHARED_CLEAN;
+      steps.push_back(push_request(OP_READ, {line, 6'd0}, 16'h3c5a, 1));
+      set = (set + 1) % SETS;
+    end
+    auto_fill = 1;
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+    fills_with_steps = 1;
+    start_window();
+    while (!step_edge.exists(steps[$])) @(posedge clk);
+    interval = close_window($sformatf("%0d READ misses, each answered by its fill", count));
+    drain();
+    fills_with_steps = 0;
+    foreach (steps[k]) if (!step_result[steps[k]].hit) missed++;
+    foreach (lines[k]) begin
+      if (!free_for(lines[k]) || step_result[steps[k]].response[19]) filled++;
+      fill_state_override.delete(lines[k]);
+    end
+    if (missed != count || filled != count)
+      fail($sformatf("bench: %0d of %0d READs missed, %0d of their fills installed or bypassed", missed, count, filled));
+    if (measure_fills < count - 8) fail($sformatf("bench: only %0d fills in the window of %0d misses", measure_fills, count));
+  endtask
+
+  // Bypass fills alone, one after another
+  task automatic stream_fills(int first_set, int count, output real interval);
+    reserve_fill_ids(1);
+    queue_bypass_fills(first_set, count);
+    start_window();
+    while (fills.size() > 0 || fill_presented) @(posedge clk);
+    interval = close_window($sformatf("%0d bypass fills alone", count));
+    drain();
+    reserve_fill_ids(0);
+    if (measure_count != count || measure_fills != count)
+      fail($sformatf("bench: %0d acceptances and %0d fills in the window of %0d fills", measure_count, measure_fills, count));
+  endtask
+
+  // READ hits of installed lines and bypass fills, both offered back to back
+  task automatic stream_hits_and_fills(bit [37:0] lines [$], int first_set, int count, output real interval);
+    int steps [$];
+    int hits = 0;
+    reserve_fill_ids(1);
+    for (int k = 0; k < count; k++) steps.push_back(push_request(OP_READ, {lines[k % lines.size()], 6'd0}, 16'h3c5b, 1));
+    queue_bypass_fills(first_set, count);
+    fills_with_steps = 1;
+    start_window();
+    while (!step_edge.exists(steps[$]) || fills.size() > 0 || fill_presented) @(posedge clk);
+    interval = close_window($sformatf("%0d READ hits and %0d bypass fills together", count, count));
+    drain();
+    fills_with_steps = 0;
+    reserve_fill_ids(0);
+    foreach (steps[k]) if (step_result[steps[k]].hit) hits++;
+    if (hits != count || measure_fills != count)
+      fail($sformatf("bench: %0d of %0d READs hit and %0d fills in the window", hits, count, measure_fills));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Tests
 
   task automatic test_workload();
-    int measured_edges;
+    real request_interval;
+    real miss_interval;
+    real fill_interval;
     real interval;
     real idle_start_ns;
     real idle_end_ns;
+    bit [37:0] lines [$];
     default_pools(6, 24);
     present_percent = 85;
     fill_delay_min = 2;
@@ -1127,10 +1303,10 @@ module llc_tag_tb;
     auto_fill = 0;
     present_percent = 100;
     mix_invalidate = 0;
-    measuring = 1;
     busy_start_ns = edge_ns(edge_count + 1);
+    start_window();
     run_traffic(600, "sustained requests");
-    measuring = 0;
+    request_interval = close_window("requests alone");
     auto_fill = 1;
     release_held();
     present_percent = 85;
@@ -1138,9 +1314,16 @@ module llc_tag_tb;
     run_traffic(1400, "requests and fills");
     busy_end_ns = edge_ns(edge_count);
     drain();
-    measured_edges = int'(measure_last - measure_first);
-    interval = measure_count > 1 ? real'(measured_edges) / real'(measure_count - 1) : 0.0;
     progress("busy window drained");
+
+    // sustained windows with fills
+    stream_misses(1200, 200, lines, miss_interval);
+    progress("misses answered by fills");
+    stream_fills(1500, 200, fill_interval);
+    progress("fills alone");
+    interval = request_interval;
+    if (miss_interval > interval) interval = miss_interval;
+    if (fill_interval > interval) interval = fill_interval;
 
     // idle window with the clock running
     idle_start_ns = edge_ns(edge_count + 1);
@@ -1150,8 +1333,8 @@ module llc_tag_tb;
     void'(push_config(8, 0, 0));
     drain();
 
-    $display("sustained requests: %0d acceptances over %0d cycles, %0d longer gaps (%0d with a request waiting)",
-             measure_count, measured_edges, bubbles, bubbles_waiting);
+    $display("lookup interval, worst window: requests alone %0.3f, misses and fills %0.3f, fills alone %0.3f",
+             request_interval, miss_interval, fill_interval);
     $display("FIGURE lookup_interval_cycles %0.3f", interval);
     $display("FIGURE hit_command_latency_cycles %0d", max_hit_command_latency);
     $display("FIGURE response_latency_cycles %0d", max_response_latency);
@@ -1159,9 +1342,30 @@ module llc_tag_tb;
     $display("FIGURE busy_end_ns %0.1f", busy_end_ns);
     $display("FIGURE idle_start_ns %0.1f", idle_start_ns);
     $display("FIGURE idle_end_ns %0.1f", idle_end_ns);
-    if (interval > 2.0) fail($sformatf("lookup interval %0.3f cycles, spec: one lookup every 2 cycles", interval));
+    expect_interval(interval, "worst sustained window");
     if (max_hit_command_latency != 5) fail($sformatf("hit command latency %0d, spec: 5", max_hit_command_latency));
     if (max_response_latency != 6) fail($sformatf("response latency %0d, spec: 6", max_response_latency));
+  endtask
+
+  // Acceptance rate with fills: misses answered by their fills, fills alone, and hits beside fills
+  task automatic test_fill_rate();
+    bit [37:0] lines [$];
+    real interval;
+    rsp_ready_percent = 100;
+    victim_ready_percent = 100;
+
+    // Set the bypass threshold above any sum, so that every miss installs its line for the hits after it
+    void'(push_config(0, 32'd255));
+    drain();
+    stream_misses(100, 400, lines, interval);
+    expect_interval(interval, "READ misses answered by their fills");
+    progress("misses answered by fills");
+    stream_fills(600, 200, interval);
+    expect_interval(interval, "bypass fills alone");
+    progress("fills alone");
+    stream_hits_and_fills(lines, 900, 400, interval);
+    expect_interval(interval, "READ hits beside bypass fills");
+    progress("hits and fills together");
   endtask
 
   task automatic test_reset_mid();
@@ -1242,6 +1446,56 @@ module llc_tag_tb;
     expect_step(s, !step_result[s].hit, "read of the line whose fill was discarded");
     run_traffic(600, "after reset");
     drain();
+    test_reset_clear();
+  endtask
+
+  // Reset with a counter clear in flight, at each distance from the CONFIG's acceptance
+  task automatic test_reset_clear();
+    int sampled = {6'd21, 5'd0};
+    int planted = 1850;
+    edge_limit += 40000;
+    for (int delay = 0; delay < 8; delay++) begin
+      int number = delay % 2 == 0 ? 9 : 8;
+      int discards = discarded;
+      int skipped, found, clearing, s0, s1, s2;
+      void'(push_counter(8, 1));
+      void'(push_counter(9, 1));
+      plant_error(planted, 1'b0);
+      drain();
+
+      // a skip and a corrected error just before the CONFIG, all lost with it
+      auto_fill = 0;
+      void'(push_request(OP_READ, {line_of(sampled, 2 * delay), 6'd0}, 16'h0f00, 8));
+      skipped = push_request(OP_READ, {line_of(sampled, 2 * delay + 1), 6'd0}, 16'h0f00);
+      found = push_error_read(planted, 1'b0);
+      clearing = push_counter(number, 1);
+      reset_after(clearing, delay, 1 + delay % 3);
+      auto_fill = 1;
+      first_access_pending = 1;
+      wait_sweep();
+      drain();
+      if (delay == 0) begin
+        if (discarded != discards + 1 || step_edge.exists(clearing)) fail("bench: clearing CONFIG not taken at R0");
+      end else if (!step_edge.exists(clearing) || reset_r0 - step_edge[clearing] != delay) begin
+        fail($sformatf("bench: reset not at E%0d of the clearing CONFIG", delay));
+      end else begin
+        expect_value(clearing, 32'd1, $sformatf("register %0d with one event, reset %0d edges after its clear", number, delay));
+      end
+      expect_step(skipped, step_result[skipped].skipped, "read before the CONFIG skipped");
+      expect_step(found, step_result[found].corrected == 1, "error found before the CONFIG");
+
+      // both counters read zero after the sweep and count again from zero
+      s0 = push_counter(8, 0);
+      s1 = push_counter(9, 0);
+      void'(push_request(OP_READ, {line_of(sampled, 40), 6'd0}, 16'h0f01));
+      void'(push_request(OP_READ, {line_of(sampled, 41), 6'd0}, 16'h0f01));
+      s2 = push_counter(8, 1);
+      drain();
+      expect_value(s0, 32'd0, $sformatf("SAMPLE_SKIPS after a reset at E%0d of a clear", delay));
+      expect_value(s1, 32'd0, $sformatf("ERROR_COUNTS after a reset at E%0d of a clear", delay));
+      expect_value(s2, 32'd1, "SAMPLE_SKIPS counting from zero after the reset");
+    end
+    progress("resets with a counter clear in flight");
   endtask
 
   task automatic test_forward();
@@ -1352,6 +1606,158 @@ module llc_tag_tb;
     victim_ready_percent = 60;
     run_traffic(1000, "two sets, backpressure");
     drain();
+    test_dead_marking();
+  endtask
+
+  // Fill a set with one line a way at one age, and hold back the fills of more lines of it
+  task automatic prepare_full_set(int set, bit [2:0] state, bit [1:0] age, int count, ref bit [63:0] incoming [$]);
+    bit [37:0] lines [$];
+    for (int k = 0; k < WAYS; k++) lines.push_back(line_of(set, k));
+    install(lines, state);
+    auto_fill = 0;
+    for (int k = 0; k < count; k++) void'(hold_miss(line_of(set, WAYS + k), ST_SHARED_CLEAN, 16'h0d0f));
+    drain();
+    auto_fill = 1;
+    incoming.delete();
+    for (int k = 0; k < count; k++) incoming.push_back(take_held_fill(line_of(set, WAYS + k)));
+    for (int w = 0; w < WAYS; w++) begin
+      bit [37:0] line = line_of(set, w);
+      if (model.state[set][w] != state || model.age[set][w] != age || model.tag[set][w] != line[37:11])
+        fail($sformatf("bench: way %0d of set %0d not filled with its line at age %0d", w, set, age));
+    end
+  endtask
+
+  // Hit one way of a set by the line that the model holds there
+  function automatic int push_hit(bit [3:0] op, int set, int way, int gap = 2);
+    return push_request(op, {model.tag[set][way], 11'(set), 6'd0}, 16'h0d00, gap);
+  endfunction
+
+  // Check the way that a fill evicted
+  function automatic void expect_victim(int step, int way, string what);
+    expect_step(step, step_result[step].victims == 1 && step_result[step].installed &&
+                int'(step_result[step].victim0[44:41]) == way, $sformatf("%s, victim way %0d", what, way));
+  endfunction
+
+  // Check the way and the dead bit of a hit
+  function automatic void expect_dead_hit(int step, int way, bit dead, string what);
+    expect_step(step, step_result[step].hit && step_result[step].way == way && step_result[step].response[22] == dead,
+                $sformatf("%s hits way %0d with dead %0d", what, way, dead));
+  endfunction
+
+  // Dead marking of release 1.2. A dead READ hit takes age 3 and a READ_UNIQUE hit age 0, which the victim of a
+  // fill into the full set shows. Each case has a set of its own, so that a wrong victim does not spread.
+  task automatic test_dead_marking();
+    int other = 1000;
+    int u, r, f, g;
+    bit [63:0] incoming [$];
+    rsp_ready_percent = 100;
+    victim_ready_percent = 100;
+    void'(push_config(4, 32'hf));
+    void'(push_config(2, 32'(9'(-256))));
+    drain();
+
+    // a dead READ_UNIQUE of each way, then a fill at +2, at +4 past another set, or at +6 from the macros
+    for (int way = 0; way < WAYS; way++) begin
+      int set = 961 + way;
+      int distance = 2 + 2 * (way % 3);
+      prepare_full_set(set, ST_SHARED_CLEAN, 2'd2, 1, incoming);
+      u = push_hit(OP_READ_UNIQUE, set, way);
+      for (int k = 2; k < distance; k += 2) void'(push_request(OP_WRITEBACK, {line_of(other, k), 6'd0}, 16'h0d01));
+      f = push_fill(incoming[0], 1);
+      drain();
+      note_step(f, $sformatf("fill %0d cycles after a dead READ_UNIQUE of way %0d", distance, way));
+      expect_distance(u, f, distance, "fill after the READ_UNIQUE");
+      expect_dead_hit(u, way, 1'b1, "READ_UNIQUE");
+      expect_victim(f, way == 0 ? 1 : 0, "READ_UNIQUE hit kept at age 0");
+    end
+    progress("dead READ_UNIQUE of every way");
+
+    // dead READ_UNIQUE of way 3 and dead READ of way 9, then two fills from the macros
+    prepare_full_set(975, ST_SHARED_CLEAN, 2'd2, 2, incoming);
+    u = push_hit(OP_READ_UNIQUE, 975, 3);
+    r = push_hit(OP_READ, 975, 9, 8);
+    f = push_fill(incoming[0], 7);
+    g = push_fill(incoming[1], 7);
+    drain();
+    expect_dead_hit(u, 3, 1'b1, "READ_UNIQUE");
+    expect_dead_hit(r, 9, 1'b1, "READ");
+    expect_step(f, step_result[f].from_macro, "first fill reads the set from the macros");
+    expect_step(g, step_result[g].from_macro, "second fill reads the set from the macros");
+    expect_victim(f, 9, "dead READ hit evicted first");
+    expect_victim(g, 0, "READ_UNIQUE hit still not evicted after ageing");
+
+    // dead READ at +2 and at +4 before the fill, after a dead READ_UNIQUE of a lower way
+    for (int distance = 2; distance <= 4; distance += 2) begin
+      int set = 975 + distance / 2;
+      prepare_full_set(set, ST_SHARED_CLEAN, 2'd2, 1, incoming);
+      u = push_hit(OP_READ_UNIQUE, set, 1);
+      r = push_hit(OP_READ, set, 5, 8);
+      if (distance == 4) void'(push_request(OP_WRITEBACK, {line_of(other, 20), 6'd0}, 16'h0d01));
+      f = push_fill(incoming[0], 1);
+      drain();
+      note_step(f, $sformatf("fill %0d cycles after a dead READ", distance));
+      expect_distance(r, f, distance, "fill after the READ");
+      expect_dead_hit(u, 1, 1'b1, "READ_UNIQUE");
+      expect_dead_hit(r, 5, 1'b1, "READ");
+      expect_victim(f, 5, $sformatf("dead READ forwarded at +%0d", distance));
+    end
+
+    // dead READ, dead READ_UNIQUE two cycles later, fill two cycles after that
+    prepare_full_set(978, ST_SHARED_CLEAN, 2'd2, 1, incoming);
+    r = push_hit(OP_READ, 978, 5);
+    u = push_hit(OP_READ_UNIQUE, 978, 2, 2);
+    f = push_fill(incoming[0], 1);
+    drain();
+    expect_distance(r, f, 4, "chain of READ, READ_UNIQUE and fill");
+    expect_dead_hit(r, 5, 1'b1, "READ");
+    expect_dead_hit(u, 2, 1'b1, "READ_UNIQUE");
+    expect_victim(f, 5, "chain forwards both ages");
+    progress("dead READ and READ_UNIQUE forwarded");
+
+    // READ_UNIQUE of a way that a dead READ left at age 3, written back at age 0
+    prepare_full_set(979, ST_SHARED_CLEAN, 2'd2, 1, incoming);
+    r = push_hit(OP_READ, 979, 4);
+    drain();
+    if (model.age[979][4] != 2'd3) fail("bench: dead READ did not leave way 4 at age 3");
+    u = push_hit(OP_READ_UNIQUE, 979, 4, 8);
+    drain();
+    f = push_fill(incoming[0], 7);
+    drain();
+    expect_dead_hit(u, 4, 1'b1, "READ_UNIQUE of the dead way");
+    expect_step(u, step_result[u].from_macro && step_result[u].response[18:16] == ST_SHARED_CLEAN, "way 4 read from the macro");
+    expect_step(f, step_result[f].from_macro, "fill reads the set from the macros");
+    expect_victim(f, 0, "READ_UNIQUE wrote way 4 back at age 0");
+
+    // READ_UNIQUE of an exclusive line inserted at age 3, where only the age changes
+    void'(push_config(1, 32'(9'(-256))));
+    drain();
+    prepare_full_set(980, ST_EXCLUSIVE_CLEAN, 2'd3, 1, incoming);
+    void'(push_config(1, 32'd32));
+    u = push_hit(OP_READ_UNIQUE, 980, 0, 8);
+    f = push_fill(incoming[0], 7);
+    drain();
+    expect_dead_hit(u, 0, 1'b1, "READ_UNIQUE of an exclusive line at age 3");
+    expect_step(f, step_result[f].from_macro, "fill reads the set from the macros");
+    expect_victim(f, 1, "READ_UNIQUE wrote way 0 back at age 0");
+    progress("READ_UNIQUE of a way at age 3");
+
+    // with the dead enable clear neither hit is marked, and the fill ages the set
+    for (int round = 0; round < 2; round++) begin
+      int set = 981 + round;
+      prepare_full_set(set, ST_SHARED_CLEAN, 2'd2, 1, incoming);
+      void'(push_config(4, round == 0 ? 32'b1011 : 32'b1110));
+      u = push_hit(OP_READ_UNIQUE, set, 3);
+      r = push_hit(OP_READ, set, 9, 8);
+      f = push_fill(incoming[0], 1);
+      void'(push_config(4, 32'hf));
+      drain();
+      expect_dead_hit(u, 3, 1'b0, round == 0 ? "READ_UNIQUE, dead enable clear" : "READ_UNIQUE, predictor enable clear");
+      expect_dead_hit(r, 9, 1'b0, round == 0 ? "READ, dead enable clear" : "READ, predictor enable clear");
+      expect_victim(f, 0, "fill ages the set with no dead way");
+    end
+    void'(push_config(2, 32'd96));
+    drain();
+    progress("dead marking");
   endtask
 
   // Arm an injection into the next write of one way
@@ -1382,11 +1788,44 @@ module llc_tag_tb;
   endfunction
 
   // Send a fill that no miss asked for, under an ID that no transaction holds
-  function automatic int push_lone_fill(bit [37:0] line, bit [2:0] state);
+  function automatic int push_lone_fill(bit [37:0] line, bit [2:0] state, int gap = 2);
     int id = allocate_id();
     id_busy[id] = 1;
     id_flit[id] = {36'd0, line, 6'd0};
-    return push_fill(make_fill(line, state, id, 1'b0, 2'd2), 2);
+    return push_fill(make_fill(line, state, id, 1'b0, 2'd2), gap);
+  endfunction
+
+  // Read a counter through a CONFIG, with random write data when it clears
+  function automatic int push_counter(int number, bit clear, int gap = 2);
+    return push_config(number, clear ? rand32() : 32'd0, clear, gap);
+  endfunction
+
+  // Check the register value that a CONFIG step returned
+  function automatic void expect_value(int step, bit [31:0] value, string what);
+    if (!step_result.exists(step)) fail($sformatf("bench: step %0d (%s) was never accepted", step, what));
+    else if (step_result[step].response[63:32] != value)
+      fail($sformatf("bench: %s returned %h, expected %h", what, step_result[step].response[63:32], value));
+  endfunction
+
+  // Plant an error in way 0 of an empty set by a fill that no miss asked for
+  function automatic void plant_error(int set, bit uncorrectable);
+    arm_injection(0, uncorrectable ? 32'h0000_0104 : 32'h0000_0004);
+    void'(push_lone_fill(line_of(set, 0), ST_SHARED_CLEAN));
+  endfunction
+
+  // Read a set with a planted error from the macros, by a missing INVALIDATE or by a fill. A fill is
+  // presented one edge after the last acceptance, because its port is offered only when it was seen waiting.
+  function automatic int push_error_read(int set, bit as_fill);
+    if (as_fill) return push_lone_fill(line_of(set, 1), ST_SHARED_CLEAN, 1);
+    return push_request(OP_INVALIDATE, {line_of(set, 9), 6'd0}, 16'h0e00);
+  endfunction
+
+  // Drop the records of directed steps that have been checked, to keep long loops small
+  function automatic void forget_steps();
+    step_result.delete();
+    step_edge.delete();
+    step_response_edge.delete();
+    step_victim_edge.delete();
   endfunction
 
   task automatic test_errors();
@@ -1716,6 +2155,238 @@ module llc_tag_tb;
     $display("injections %0d, planted errors read from the macros %0d, corrected ways %0d, poisoned ways %0d",
              model.injections, model.macro_faults, n_corrected, n_poisoned);
     if (model.unspecified_faults != 0) fail("bench: a mask of unspecified outcome was read");
+    test_error_clear();
+    test_dead_correction();
+  endtask
+
+  // Corrected write-back of a dead hit (release 1.2). Each way takes a line at insertion age 3 whose fill plants a
+  // one-bit error. A dead READ of a SHARED line, or a READ_UNIQUE of an EXCLUSIVE one, leaves its state as it was,
+  // so the correction alone has the way written, and a second read six cycles later must find no error.
+  task automatic test_dead_correction();
+    void'(push_config(7, 32'd0));
+    void'(push_config(4, 32'hf));
+    void'(push_config(1, 32'(9'(-256))));
+    void'(push_config(2, 32'(9'(-256))));
+    void'(push_counter(9, 1));
+    drain();
+    for (int pass = 0; pass < 2; pass++) begin
+      int set = 1960 + pass;
+      bit [3:0] op = pass == 0 ? OP_READ : OP_READ_UNIQUE;
+      bit [2:0] states [WAYS];
+      int fills [WAYS];
+      int reads [WAYS];
+      int rereads [WAYS];
+      int counts;
+
+      // misses of one line a way, with the fills held back
+      for (int w = 0; w < WAYS; w++) begin
+        if (model.state[set][w] != ST_INVALID) fail($sformatf("bench: set %0d is not empty", set));
+        states[w] = pass == 0 ? (w % 2 == 0 ? ST_SHARED_CLEAN : ST_SHARED_DIRTY)
+                              : (w % 2 == 0 ? ST_EXCLUSIVE_CLEAN : ST_EXCLUSIVE_DIRTY);
+      end
+      auto_fill = 0;
+      for (int w = 0; w < WAYS; w++) void'(hold_miss(line_of(set, w), states[w], 16'h0e10));
+      drain();
+      auto_fill = 1;
+
+      // plant an error by each fill, then read the way twice from the macros
+      for (int w = 0; w < WAYS; w++) begin
+        int position = (5 * w + 3 * pass) % 39;
+        bit [63:0] data = take_held_fill(line_of(set, w));
+        if (data[50:49] != 2'd3) fail("bench: miss response without insertion age 3");
+        arm_injection(w, position < 32 ? 32'd1 << position : 32'd0, position >= 32 ? 7'd1 << (position - 32) : 7'd0);
+        fills[w] = push_fill(data);
+        reads[w] = push_request(op, {line_of(set, w), 6'd0}, 16'h0e11, 6);
+        rereads[w] = push_request(op, {line_of(set, w), 6'd0}, 16'h0e11, 6);
+      end
+      counts = push_counter(9, 1);
+      drain();
+      for (int w = 0; w < WAYS; w++) begin
+        string what = $sformatf("%s of way %0d", pass == 0 ? "dead READ" : "dead READ_UNIQUE", w);
+        expect_step(fills[w], step_result[fills[w]].installed && step_result[fills[w]].way == w, "fill takes the next way");
+        expect_distance(fills[w], reads[w], 6, {what, " six cycles after the fill"});
+        expect_step(reads[w], step_result[reads[w]].from_macro && step_result[reads[w]].hit &&
+                    step_result[reads[w]].way == w && step_result[reads[w]].response[18:16] == states[w] &&
+                    step_result[reads[w]].corrected == 1 && step_result[reads[w]].response[22],
+                    {what, " hits the planted error, corrected and dead"});
+        expect_step(rereads[w], step_result[rereads[w]].from_macro && step_result[rereads[w]].hit &&
+                    !step_result[rereads[w]].response[32], {what, ", read again, finds no error"});
+      end
+      expect_value(counts, 32'(WAYS), $sformatf("ERROR_COUNTS after %0d corrected dead hits", WAYS));
+      progress(pass == 0 ? "corrected dead READ hits" : "corrected dead READ_UNIQUE hits");
+    end
+    void'(push_config(1, 32'd32));
+    drain();
+
+    // A dead READ_UNIQUE of an exclusive line at age 0 changes nothing, so it must leave an armed injection for
+    // the next write of the way, here a WRITEBACK.
+    begin
+      int set = 1962;
+      bit [37:0] lines [$];
+      bit [43:0] a = {line_of(set, 6), 6'd0};
+      int first, u, check, written, found, counts;
+      for (int k = 0; k <= 6; k++) lines.push_back(line_of(set, k));
+      install(lines, ST_EXCLUSIVE_CLEAN);
+      void'(push_config(4, 32'b1011));
+      first = push_request(OP_READ_UNIQUE, a, 16'h0e12);
+      void'(push_config(4, 32'hf));
+      arm_injection(6, 32'h0000_0040);
+      u = push_request(OP_READ_UNIQUE, a, 16'h0e12);
+      check = push_request(OP_READ_UNIQUE, a, 16'h0e12, 6);
+      written = push_request(OP_WRITEBACK, a, 16'h0e12, 6);
+      found = push_request(OP_READ, a, 16'h0e12, 6);
+      counts = push_counter(9, 1);
+      drain();
+      expect_dead_hit(first, 6, 1'b0, "READ_UNIQUE with the dead enable clear");
+      expect_step(u, step_result[u].hit && step_result[u].way == 6 && step_result[u].response[22] &&
+                  step_result[u].response[18:16] == ST_EXCLUSIVE_CLEAN, "dead READ_UNIQUE of an exclusive line at age 0");
+      expect_step(check, step_result[check].from_macro && step_result[check].hit && !step_result[check].response[32],
+                  "no injection written by the unchanged READ_UNIQUE");
+      expect_step(written, step_result[written].from_macro && step_result[written].hit, "WRITEBACK takes the injection");
+      expect_step(found, step_result[found].from_macro && step_result[found].corrected == 1,
+                  "error planted by the WRITEBACK read from the macro");
+      expect_value(counts, 32'd1, "ERROR_COUNTS after the error planted by the WRITEBACK");
+      progress("injection left armed by an unchanged READ_UNIQUE hit");
+    end
+    void'(push_config(2, 32'd96));
+    drain();
+  endtask
+
+  // Counter clear of ERROR_COUNTS
+  task automatic test_error_clear();
+    int base = 1810;
+    int sampled = {6'd50, 5'd0};
+    bit [43:0] a = {line_of(sampled, 0), 6'd1};
+    int reads [$];
+    int s0, s1, s2;
+    int saturated = base + 30;
+    int errors_start;
+    rsp_ready_percent = 100;
+    victim_ready_percent = 100;
+    void'(push_config(4, 32'hf));
+    void'(push_config(5, 32'd0));
+    void'(push_counter(9, 1));
+    drain();
+
+    // read and clear three corrected and two poisoned ways, each in its own set
+    for (int k = 0; k < 5; k++) plant_error(base + k, k >= 3);
+    drain();
+    for (int k = 0; k < 5; k++) reads.push_back(push_error_read(base + k, 1'b0));
+    s0 = push_counter(9, 1);
+    s1 = push_counter(9, 0);
+    drain();
+    foreach (reads[k]) begin
+      expect_step(reads[k], step_result[reads[k]].from_macro &&
+                  (k >= 3 ? step_result[reads[k]].poisoned == 14'h1 : step_result[reads[k]].corrected == 1),
+                  "planted error read from the macro");
+    end
+    expect_value(s0, {16'd2, 16'd3}, "ERROR_COUNTS after three corrected and two poisoned ways");
+    expect_value(s1, 32'd0, "ERROR_COUNTS after its clear");
+    progress("ERROR_COUNTS read and cleared");
+
+    // errors found two and four cycles before the clear, and six and eight after it, by requests and then fills
+    for (int round = 0; round < 2; round++) begin
+      int first = base + 10 + 4 * round;
+      int found [4];
+      for (int k = 0; k < 4; k++) plant_error(first + k, k % 2 == 1);
+      drain();
+      found[0] = push_error_read(first, 1'b0);
+      found[1] = push_error_read(first + 1, round == 1);
+      s0 = push_counter(9, 1);
+      found[2] = push_error_read(first + 2, round == 1);
+      found[3] = push_error_read(first + 3, 1'b0);
+      s1 = push_counter(9, 0);
+      s2 = push_counter(9, 1);
+      drain();
+      note_step(found[1], "error found just before the CONFIG");
+      note_step(s0, "clearing CONFIG");
+      note_step(found[2], "error found just after the CONFIG");
+      expect_distance(found[0], found[1], 2, "errors found four and two cycles before the CONFIG");
+      expect_distance(found[1], s0, 2, "error found just before the CONFIG");
+      expect_distance(s0, found[2], 6, "error found just after the CONFIG");
+      expect_distance(found[2], found[3], 2, "errors found six and eight cycles after the CONFIG");
+      for (int k = 0; k < 4; k++) begin
+        expect_step(found[k], step_result[found[k]].from_macro &&
+                    (k % 2 == 1 ? step_result[found[k]].poisoned == 14'h1 : step_result[found[k]].corrected == 1),
+                    "planted error read from the macro");
+      end
+      expect_value(s0, {16'd1, 16'd1}, "ERROR_COUNTS with errors found just before the CONFIG");
+      expect_value(s1, {16'd1, 16'd1}, "ERROR_COUNTS with errors found just after its clear");
+      expect_value(s2, {16'd1, 16'd1}, "ERROR_COUNTS read again and cleared");
+    end
+    progress("ERROR_COUNTS cleared in CONFIG order");
+
+    // back-to-back CONFIGs with both counters holding counts: a clear of one counter keeps the other
+    install('{a[43:6]}, ST_SHARED_CLEAN);
+    for (int round = 0; round < 2; round++) begin
+      int c [5];
+      plant_error(base + 20 + 2 * round, 1'b0);
+      plant_error(base + 21 + 2 * round, 1'b1);
+      void'(push_counter(8, 1));
+      void'(push_counter(9, 1));
+      drain();
+      void'(push_error_read(base + 20 + 2 * round, 1'b0));
+      void'(push_error_read(base + 21 + 2 * round, 1'b0));
+      for (int k = 0; k < 3; k++) void'(push_request(OP_READ, a, 16'h0e01, k == 0 ? 8 : 2));
+      if (round == 0) begin
+        c[0] = push_counter(8, 0);
+        c[1] = push_counter(9, 1);
+        c[2] = push_counter(8, 1);
+        c[3] = push_counter(9, 0);
+        c[4] = push_config(8, 32'hffff_ffff, 1'b1);
+      end else begin
+        c[0] = push_counter(8, 1);
+        c[1] = push_counter(9, 0);
+        c[2] = push_config(9, 32'hffff_ffff, 1'b1);
+        c[3] = push_counter(9, 1);
+        c[4] = push_counter(8, 0);
+      end
+      drain();
+      for (int k = 1; k < 5; k++) expect_distance(c[k - 1], c[k], 6, "back-to-back CONFIGs");
+      if (round == 0) begin
+        expect_value(c[0], 32'd2, "SAMPLE_SKIPS read");
+        expect_value(c[1], {16'd1, 16'd1}, "ERROR_COUNTS read and cleared");
+        expect_value(c[2], 32'd2, "SAMPLE_SKIPS after the clear of ERROR_COUNTS");
+        expect_value(c[3], 32'd0, "ERROR_COUNTS after its clear");
+        expect_value(c[4], 32'd0, "SAMPLE_SKIPS after its clear");
+      end else begin
+        expect_value(c[0], 32'd2, "SAMPLE_SKIPS read and cleared");
+        expect_value(c[1], {16'd1, 16'd1}, "ERROR_COUNTS after the clear of SAMPLE_SKIPS");
+        expect_value(c[2], {16'd1, 16'd1}, "ERROR_COUNTS written with all ones");
+        expect_value(c[3], 32'd0, "ERROR_COUNTS after a write of all ones");
+        expect_value(c[4], 32'd0, "SAMPLE_SKIPS after its clear");
+      end
+    end
+    progress("back-to-back counter CONFIGs");
+
+    // Saturate the corrected count. Each INVALIDATE reads the set from the macro and corrects way 0, and its
+    // write-back takes the injection armed just before it, so every pass costs one CONFIG and one request.
+    void'(push_counter(9, 1));
+    void'(push_config(6, 32'h0000_2000));
+    void'(push_config(7, 32'h1000));
+    void'(push_lone_fill(line_of(saturated, 0), ST_SHARED_CLEAN));
+    drain();
+    errors_start = n_corrected;
+    edge_limit += 560000;
+    for (int chunk = 0; chunk < 32; chunk++) begin
+      for (int k = 0; k < 2050; k++) begin
+        void'(push_config(7, 32'h1000));
+        void'(push_request(OP_INVALIDATE, {line_of(saturated, 9), 6'd0}, 16'h0e02));
+      end
+      drain(20000);
+      forget_steps();
+      if (chunk % 8 == 7) $display("[%0d] corrected count saturation: %0d errors", edge_count, n_corrected - errors_start);
+    end
+    s0 = push_counter(9, 0);
+    s1 = push_counter(9, 1);
+    void'(push_request(OP_INVALIDATE, {line_of(saturated, 9), 6'd0}, 16'h0e02));
+    s2 = push_counter(9, 0);
+    drain();
+    if (n_corrected - errors_start < 65600) fail($sformatf("bench: only %0d corrected errors for saturation", n_corrected - errors_start));
+    expect_value(s0, 32'h0000_ffff, "ERROR_COUNTS with the corrected count saturated");
+    expect_value(s1, 32'h0000_ffff, "saturated ERROR_COUNTS read and cleared");
+    expect_value(s2, 32'h0000_0001, "ERROR_COUNTS counting again after the clear of a saturated count");
+    progress("corrected count saturated and cleared");
   endtask
 
   task automatic test_victim_hold();
@@ -1772,8 +2443,8 @@ module llc_tag_tb;
     release_held();
     drain();
 
-    // a response held behind the second queued record, with zero to three responses ahead of it
-    for (int ahead = 0; ahead < 4; ahead++) begin
+    // a response held behind the second queued record, at every place of the response queue
+    for (int ahead = 0; ahead < llc_tag_pkg::QUEUE_DEPTH; ahead++) begin
       int deep = 1400 + ahead;
       int evict_first, evict_second, held, passing;
       lines.delete();
@@ -1837,6 +2508,89 @@ module llc_tag_tb;
     victim_ready_percent = 100;
     drain();
     $display("responses held behind victims: %0d", n_held);
+    test_full_queues();
+  endtask
+
+  // Fill each queue to its depth behind a stalled receiver, so that the readies wait for room
+  task automatic test_full_queues();
+    int full_set = 1450;
+    int ahead_set = 1460;
+    int evict_set = 1461;
+    int depth = llc_tag_pkg::QUEUE_DEPTH;
+    int fills_before;
+    int dirty;
+    int incoming = 0;
+    bit [37:0] lines [$];
+
+    // A READ of a line evicted two cycles before it waits for the record at each place that an eviction can take.
+    // An evicting fill needs two free places, so its record never reaches the last place.
+    for (int k = 0; k < WAYS; k++) lines.push_back(line_of(ahead_set, k));
+    install(lines, ST_SHARED_CLEAN);
+    lines.delete();
+    for (int k = 0; k < WAYS; k++) lines.push_back(line_of(evict_set, k));
+    install(lines, ST_SHARED_CLEAN);
+    for (int place = 0; place < depth - 1; place++) begin
+      bit [37:0] victim = next_victim(evict_set);
+      int evicting, held;
+      victim_ready_low = 1;
+      for (int k = 0; k < place; k++) void'(push_lone_fill(line_of(ahead_set, WAYS + incoming++), ST_SHARED_CLEAN));
+      evicting = push_lone_fill(line_of(evict_set, WAYS + place), ST_SHARED_CLEAN);
+      held = push_request(OP_READ, {victim, 6'd0}, 16'h0565);
+      while (!step_edge.exists(held)) @(posedge clk);
+      wait_edges(20);
+      victim_ready_low = 0;
+      drain();
+      expect_step(evicting, step_result[evicting].victims == 1 && step_result[evicting].victim0[37:0] == victim &&
+                  step_result[evicting].victim0[46:45] == CAUSE_EVICT, "fill evicts the line read after it");
+      expect_step(held, !step_result[held].hit && held_behind(held, evicting),
+                  $sformatf("READ held behind the record of its line at place %0d", place));
+    end
+    progress("READs held behind an eviction at each place");
+
+    lines.delete();
+    for (int k = 0; k < WAYS; k++) lines.push_back(line_of(full_set, k));
+    install(lines, ST_SHARED_CLEAN);
+    install('{line_of(full_set + 1, 0)}, ST_EXCLUSIVE_DIRTY);
+    auto_fill = 0;
+    for (int k = 0; k < depth; k++) void'(hold_miss(line_of(full_set, WAYS + k), ST_SHARED_CLEAN, 16'h0560));
+    drain();
+    auto_fill = 1;
+
+    // Evicting fills leave two victim places, which WRITEBACK misses take in turn, each from the place that the one
+    // before returns at its E5. One more evicting fill leaves one place, a dirty INVALIDATE takes it, and the
+    // WRITEBACKs behind it wait.
+    max_victims_held = 0;
+    victim_ready_low = 1;
+    for (int k = 0; k < depth - 2; k++) void'(push_fill(take_held_fill(line_of(full_set, WAYS + k))));
+    for (int k = 0; k < 6; k++) void'(push_request(OP_WRITEBACK, {line_of(full_set + 2, 10 + k), 6'd0}, 16'h0561));
+    void'(push_fill(take_held_fill(line_of(full_set, WAYS + depth - 2))));
+    dirty = push_request(OP_INVALIDATE, {line_of(full_set + 1, 0), 6'd0}, 16'h0561);
+    for (int k = 0; k < 4; k++) void'(push_request(OP_WRITEBACK, {line_of(full_set + 2, k), 6'd0}, 16'h0562));
+    wait_edges(80);
+    if (max_victims_held != depth || seq.size() != 3)
+      fail($sformatf("bench: %0d victim places held at most and %0d steps left behind a full victim queue", max_victims_held,
+                     seq.size()));
+    victim_ready_low = 0;
+    drain();
+    expect_step(dirty, step_result[dirty].victims == 1, "INVALIDATE of a dirty line takes the last victim place");
+    progress("victim queue filled to its depth");
+
+    // WRITEBACK misses fill the response queue, the requests behind wait, and a fill passes them
+    max_responses_held = 0;
+    rsp_ready_low = 1;
+    for (int k = 0; k < depth + 4; k++) void'(push_request(OP_WRITEBACK, {line_of(full_set + 3, k), 6'd0}, 16'h0563));
+    wait_edges(60);
+    fills_before = n_fills;
+    fills_with_steps = 1;
+    fills.push_back('{data: take_held_fill(line_of(full_set, WAYS + depth - 1)), due: 0});
+    wait_edges(30);
+    if (max_responses_held != depth || seq.size() != 3 || n_fills != fills_before + 1)
+      fail($sformatf("bench: %0d response places held at most, %0d steps left and %0d fills taken behind a full response queue",
+                     max_responses_held, seq.size(), n_fills - fills_before));
+    rsp_ready_low = 0;
+    drain();
+    fills_with_steps = 0;
+    progress("response queue filled to its depth");
   endtask
 
   task automatic test_opcodes();
@@ -1887,6 +2641,8 @@ module llc_tag_tb;
     // fills that install nothing, and a second fill of a present line
     begin
       int id;
+      int merge;
+      int check;
       auto_fill = 0;
       void'(push_request(OP_READ, {line_of(set, 20), 6'd0}, 16'h0920));
       void'(push_request(OP_READ, {line_of(set, 21), 6'd0}, 16'h0921));
@@ -1908,17 +2664,22 @@ module llc_tag_tb;
         endcase
         void'(push_fill(d));
       end
+      fill_state_override[line_of(set, 20)] = ST_SHARED_CLEAN;
       void'(push_request(OP_READ, {line_of(set, 20), 6'd0}, 16'h0920));
       void'(push_request(OP_READ, {line_of(set, 24), 6'd0}, 16'h0924));
       drain();
       auto_fill = 1;
-      fill_state_override[line_of(set, 20)] = ST_SHARED_CLEAN;
       release_held();
       drain();
+      fill_state_override.delete(line_of(set, 20));
       id = allocate_id();
-      void'(push_fill(make_fill(line_of(set, 20), ST_SHARED_DIRTY, id, 1'b0, 2'd2)));
-      void'(push_request(OP_READ, {line_of(set, 20), 6'd0}, 16'h0920));
+      merge = push_fill(make_fill(line_of(set, 20), ST_SHARED_DIRTY, id, 1'b0, 2'd2));
+      check = push_request(OP_READ, {line_of(set, 20), 6'd0}, 16'h0920);
       drain();
+      expect_step(merge, !step_result[merge].installed && step_result[merge].commands == 0 && step_result[merge].victims == 0,
+                  "second fill of a present line merges its state");
+      expect_step(check, step_result[check].hit && step_result[check].response[18:16] == ST_SHARED_DIRTY,
+                  "line held as SHARED_DIRTY after the merge");
     end
 
     // mixed opcodes under random backpressure
@@ -1945,6 +2706,7 @@ module llc_tag_tb;
     drain();
     $display("cycles with both ports waiting: %0d", n_both_waiting);
     if (n_both_waiting < 200) fail("bench: too few cycles with both ports waiting");
+    test_fill_rate();
   endtask
 
   task automatic test_config();
@@ -1989,6 +2751,116 @@ module llc_tag_tb;
     mix_config = 0;
     void'(push_config(8, 0, 0));
     void'(push_config(9, 0, 0));
+    drain();
+    test_skip_clear();
+  endtask
+
+  // Counter clear of SAMPLE_SKIPS
+  task automatic test_skip_clear();
+    int set = {6'd11, 5'd0};
+    bit [43:0] a = {line_of(set, 0), 6'd2};
+    bit [43:0] b = {line_of(set, 1), 6'd2};
+    int burst [$];
+    int s0, s1, s2, s3;
+    int skips_start;
+    rsp_ready_percent = 100;
+    victim_ready_percent = 100;
+    void'(push_config(4, 32'hf));
+    void'(push_config(5, 32'd0));
+
+    // Set the bypass threshold above any sum, so that the random thresholds left by the traffic before cannot
+    // bypass the fills of the two lines.
+    void'(push_config(0, 32'd255));
+    install('{a[43:6], b[43:6]}, ST_SHARED_CLEAN);
+    void'(push_counter(8, 1));
+    drain();
+
+    // read and clear after nine reads of one row two cycles apart, of which six are skipped
+    for (int k = 0; k < 9; k++) begin
+      burst.push_back(push_request(k % 2 == 1 ? OP_READ_UNIQUE : OP_READ, k % 3 == 2 ? b : a, 16'h5150, k == 0 ? 8 : 2));
+    end
+    s0 = push_counter(8, 1);
+    s1 = push_counter(8, 0);
+    drain();
+    foreach (burst[k]) begin
+      expect_step(burst[k], step_result[burst[k]].sampled && step_result[burst[k]].skipped == (k % 3 != 0),
+                  "two of every three reads of one row skipped");
+    end
+    expect_value(s0, 32'd6, "SAMPLE_SKIPS after six skips");
+    expect_value(s1, 32'd0, "SAMPLE_SKIPS after its clear");
+
+    // a read without the write flag keeps the count, and a write of all ones clears it
+    void'(push_request(OP_READ, a, 16'h5150, 8));
+    void'(push_request(OP_READ, a, 16'h5150));
+    s0 = push_config(8, 32'hffff_ffff, 1'b0);
+    s1 = push_config(8, 32'hffff_ffff, 1'b0);
+    s2 = push_config(8, 32'hffff_ffff, 1'b1);
+    s3 = push_counter(8, 0);
+    drain();
+    expect_value(s0, 32'd1, "SAMPLE_SKIPS read without the write flag");
+    expect_value(s1, 32'd1, "SAMPLE_SKIPS read again without the write flag");
+    expect_value(s2, 32'd1, "SAMPLE_SKIPS written with all ones");
+    expect_value(s3, 32'd0, "SAMPLE_SKIPS after a write of all ones");
+    progress("SAMPLE_SKIPS read and cleared");
+
+    // skips two and four cycles before the clear, and eight cycles after it
+    for (int distance = 2; distance <= 4; distance += 2) begin
+      int skip_before, access_after, skip_after;
+      void'(push_request(OP_READ, a, 16'h5150, 8));
+      skip_before = push_request(OP_READ_UNIQUE, b, 16'h5150);
+      if (distance == 4) void'(push_request(OP_WRITEBACK, {line_of(set + 1, 0), 6'd0}, 16'h5150));
+      s0 = push_counter(8, 1);
+      access_after = push_request(OP_READ, a, 16'h5150);
+      skip_after = push_request(OP_READ_UNIQUE, b, 16'h5150);
+      s1 = push_counter(8, 0);
+      s2 = push_counter(8, 1);
+      drain();
+      note_step(skip_before, "skip before the CONFIG");
+      note_step(s0, "clearing CONFIG");
+      note_step(skip_after, "skip after the CONFIG");
+      expect_distance(skip_before, s0, distance, "skipped read before the CONFIG");
+      expect_distance(s0, access_after, 6, "first read after the CONFIG");
+      expect_distance(access_after, skip_after, 2, "skipped read after the CONFIG");
+      expect_step(skip_before, step_result[skip_before].skipped, "read before the CONFIG skipped");
+      expect_step(access_after, step_result[access_after].sampled && !step_result[access_after].skipped,
+                  "first read after the CONFIG reaches the sampler");
+      expect_step(skip_after, step_result[skip_after].skipped, "read after the CONFIG skipped");
+      expect_value(s0, 32'd1, $sformatf("SAMPLE_SKIPS with a skip %0d cycles before the CONFIG", distance));
+      expect_value(s1, 32'd1, "SAMPLE_SKIPS with a skip eight cycles after its clear");
+      expect_value(s2, 32'd1, "SAMPLE_SKIPS read again and cleared");
+    end
+    progress("SAMPLE_SKIPS cleared in CONFIG order");
+
+    // saturate the count with 99,000 reads of one row, which give 66,000 skips
+    skips_start = n_skips;
+    edge_limit += 240000;
+    for (int chunk = 0; chunk < 33; chunk++) begin
+      for (int k = 0; k < 3000; k++) void'(push_request(OP_READ, a, 16'h5151, k == 0 ? 8 : 2));
+      drain(8000);
+      forget_steps();
+      if (chunk % 8 == 7) $display("[%0d] SAMPLE_SKIPS saturation: %0d skips", edge_count, n_skips - skips_start);
+    end
+    s0 = push_counter(8, 0);
+    s1 = push_counter(8, 1);
+    void'(push_request(OP_READ, a, 16'h5151));
+    void'(push_request(OP_READ, a, 16'h5151));
+    s2 = push_counter(8, 0);
+    drain();
+    if (n_skips - skips_start < 65600) fail($sformatf("bench: only %0d skips for saturation", n_skips - skips_start));
+    expect_value(s0, 32'h0000_ffff, "saturated SAMPLE_SKIPS");
+    expect_value(s1, 32'h0000_ffff, "saturated SAMPLE_SKIPS read and cleared");
+    expect_value(s2, 32'd1, "SAMPLE_SKIPS counting again after the clear of a saturated count");
+    progress("SAMPLE_SKIPS saturated and cleared");
+
+    // random clears among injections and sample-select writes in mid-traffic
+    hot_sets = '{set, {6'd12, 5'd7}, {6'd13, 5'd0}, 1600};
+    config_registers = '{5, 6, 7, 8, 8, 9, 9};
+    mix_config = 8;
+    run_traffic(1000, "counter clears in mid-traffic");
+    mix_config = 0;
+    void'(push_config(7, 32'd0));
+    void'(push_counter(8, 0));
+    void'(push_counter(9, 0));
     drain();
   endtask
 
@@ -2308,8 +3180,8 @@ module llc_tag_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("selftest=%s", selftest));
-    if (selftest == "room") queue_places = 3;
-    if (selftest == "offer") queue_places = 5;
+    if (selftest == "room") queue_places--;
+    if (selftest == "offer") queue_places++;
     rng_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     if (rng_state == 0) rng_state = 64'h1;
     for (int id = 0; id < 128; id++) begin
@@ -2343,6 +3215,7 @@ module llc_tag_tb;
     else if (test_name == "train") test_train();
     else if (test_name == "random") test_random();
     else if (test_name == "model_cases") test_model_cases();
+    else if (test_name == "fill_rate") test_fill_rate();
     else fail($sformatf("unknown test %s", test_name));
     drain();
     finish_run();
