@@ -32,6 +32,8 @@ module slot_arbiter
   logic              turn_fill;
   logic [ROOM_W-1:0] rsp_room;
   logic [ROOM_W-1:0] victim_room;
+  logic [ROOM_W-1:0] rsp_room_kept;
+  logic [ROOM_W-1:0] victim_room_kept;
   logic [ROOM_W-1:0] rsp_room_next;
   logic [ROOM_W-1:0] victim_room_next;
   logic              pick_fill;
@@ -65,11 +67,14 @@ module slot_arbiter
   assign req_accept  = req_valid & req_ready;
   assign fill_accept = fill_valid & fill_ready;
 
-  // Track free places in the response and victim queues
+  // Track free places in the response and victim queues. The pops come from
+  // the receivers' readies late in the cycle, so they are added last.
   always_comb begin
-    rsp_room_next    = rsp_room + ROOM_W'(rsp_pop) - ROOM_W'(req_accept);
-    victim_room_next = victim_room + ROOM_W'(victim_pop) + ROOM_W'(victim_release)
-                     - ROOM_W'(req_accept) - (ROOM_W'(fill_accept) << 1);
+    rsp_room_kept    = rsp_room - ROOM_W'(req_accept);
+    victim_room_kept = victim_room + ROOM_W'(victim_release) - ROOM_W'(req_accept)
+                     - (ROOM_W'(fill_accept) << 1);
+    rsp_room_next    = rsp_pop ? rsp_room_kept + 1'b1 : rsp_room_kept;
+    victim_room_next = victim_pop ? victim_room_kept + 1'b1 : victim_room_kept;
   end
 
   always_ff @(posedge clk) begin
@@ -98,8 +103,10 @@ module slot_arbiter
   assign offer     = rst_n & ~rst_q & ~sweep_active & ~write_slot & ~config_block;
 
   always_ff @(posedge clk) begin
-    req_ready  <= offer & ~pick_fill & (rsp_room_next != '0) & (victim_room_next != '0);
-    fill_ready <= offer & pick_fill & (victim_room_next >= ROOM_W'(2));
+    req_ready  <= offer & ~pick_fill & (rsp_pop | (rsp_room_kept != '0))
+                & (victim_pop | (victim_room_kept != '0));
+    fill_ready <= offer & pick_fill
+                & (victim_pop ? (victim_room_kept != '0) : (victim_room_kept >= ROOM_W'(2)));
   end
 
 endmodule

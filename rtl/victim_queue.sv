@@ -41,7 +41,7 @@ module victim_queue
   victim_t [QUEUE_DEPTH-1:0] entries;
   logic    [COUNT_W-1:0]     count;
   logic    [COUNT_W-1:0]     count_next;
-  logic    [COUNT_W-1:0]     count_kept;
+  logic    [COUNT_W-1:0]     count_pushed;
   logic    [SEQ_W-1:0]       pop_count;
   logic                      stage_valid;
   logic                      stage_error;
@@ -86,8 +86,10 @@ module victim_queue
   assign busy       = victim_valid | stage_valid;
   assign pop_seq    = pop_count;
   assign push_seq   = pop_count + SEQ_W'(count);
-  assign count_kept = count - COUNT_W'(pop);
-  assign count_next = count_kept + COUNT_W'(push);
+
+  // Count records, with victim_ready's pop applied last
+  assign count_pushed = count + COUNT_W'(push);
+  assign count_next   = pop ? count_pushed - 1'b1 : count_pushed;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -97,33 +99,34 @@ module victim_queue
     end else begin
       count        <= count_next;
       pop_count    <= pop_count + SEQ_W'(pop);
-      victim_valid <= (count_next != '0);
+      victim_valid <= push | (pop ? (count != COUNT_W'(1)) : (count != '0));
     end
   end
 
-  // Find the place of a new record
-  logic [QUEUE_DEPTH-1:0] load;
-  logic [QUEUE_DEPTH-1:0] take;
+  // Find the place of a new record, and what each place takes on a pop
+  logic    [QUEUE_DEPTH-1:0] load;
+  victim_t [QUEUE_DEPTH-1:0] shifted;
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       load[i] = pop | (push & (count == COUNT_W'(i)));
-      take[i] = push & (pop ? (count == COUNT_W'(i + 1)) : (count == COUNT_W'(i)));
+      if ((push & (count == COUNT_W'(i + 1))) | (i == QUEUE_DEPTH - 1)) begin
+        shifted[i] = push_record;
+      end else begin
+        shifted[i] = entries[(i + 1) % QUEUE_DEPTH];
+      end
     end
   end
 
   // Shift toward the head, new records behind the last one kept.
   // victim_ready enters only the last term of each load enable, since these
-  // enables become clock gates. The last place takes the new record on any pop,
-  // as it is empty afterwards unless the push lands there.
+  // enables become clock gates, and only the last select of each place's data.
+  // The last place takes the new record on any pop, as it is empty afterwards
+  // unless the push lands there.
   always_ff @(posedge clk_queue) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (load[i]) begin
-        if (take[i] | (i == QUEUE_DEPTH - 1)) begin
-          entries[i] <= push_record;
-        end else begin
-          entries[i] <= entries[(i + 1) % QUEUE_DEPTH];
-        end
+        entries[i] <= pop ? shifted[i] : push_record;
       end
     end
   end
