@@ -410,9 +410,9 @@ The mutants check of ``signoff`` draws 30 mutants over all modules and 20 more i
 control logic, and repeats the twelve runs above on each. A mutant is caught when
 a run fails or hangs. The bars are 26 of 30 and 14 of 20.
 
-The latest run (``signoff run signoff/llc_tag.toml -j 6 --only
-lock,design,bench,coverage,mutants``) caught 28 of 30 mutants over all modules and
-18 of 20 in control logic, and passed. Seven survivors of earlier runs were
+The latest run (``signoff run signoff/llc_tag.toml -j 5 --only
+lock,design,bench,coverage,mutants`` at commit c3a5f34) caught 28 of 30 mutants
+over all modules and 18 of 20 in control logic, and passed. Seven survivors of earlier runs were
 answered with the stimulus named below:
 
 .. list-table::
@@ -460,7 +460,7 @@ own proof of them was left undecided. The numbers are those of
      - Why it is not caught
      - Test
      - Run that showed it
-   * - 8
+   * - 10
      - The trainer's read and write flags are not cleared by reset
        (rtl/trainer.sv, line 18).
      - survived
@@ -474,7 +474,7 @@ own proof of them was left undecided. The numbers are those of
      - Bench on the mutant, 12 of 12 runs pass. Lockstep, no port difference,
        151 stray weight writes during reset, no weight row different after any
        of 375 sweeps.
-   * - 9
+   * - 11
      - PC bit 0 inverted in the table 4 index (rtl/feature_hash.sv, line 11).
      - survived
      - The index drives the prediction read, the slot select, the forwarding
@@ -487,7 +487,7 @@ own proof of them was left undecided. The numbers are those of
      - Bench on the mutant, 12 of 12 runs pass. Lockstep, no port difference,
        up to 126 of 128 rows of table 4 different, each one exactly the RTL's row
        with slots swapped in pairs.
-   * - 92
+   * - 93
      - ``s3_tag_valid`` stuck at 1 (rtl/tag_select.sv, line 76).
      - survived
      - The S4 entry and write registers are then loaded in every cycle that the
@@ -501,9 +501,9 @@ own proof of them was left undecided. The numbers are those of
      - Bench on the mutant, 12 of 12 runs pass. Lockstep, no port difference,
        S4 registers different in 417,926 cycles, none of them with a tag
        operation or a fill's victim record in S4.
-   * - 104
+   * - 106
      - The victim queue's pop count is reset to 1 instead of 0
-       (rtl/victim_queue.sv, line 93).
+       (rtl/victim_queue.sv, line 95).
      - survived
      - The push, hold and pop sequence numbers are all the pop count plus an
        offset, and the response queue compares them only for equality, modulo 16.
@@ -533,7 +533,7 @@ own proof of them was left undecided. The numbers are those of
        another.
      - not applicable
      - latest run, same note
-   * - 99
+   * - 100
      - ``capture`` stuck at 1 in a tag way (rtl/tag_way.sv, line 43).
      - equivalent
      - The command proved that no output changes and drew another mutant. The
@@ -544,8 +544,9 @@ own proof of them was left undecided. The numbers are those of
 
 The bench and lockstep runs in the table and below were made on the RTL with four
 places in each queue and 3-bit sequence numbers, and were not repeated with eight
-places. The arguments hold for eight places. The latest run drew the same seven
-mutants and gave each the same verdict.
+places, under other mutant numbers (8, 9, 92, 104 and 99). The arguments hold for
+eight places. The latest run drew the same seven mutants and gave each the same
+verdict.
 
 The survivors were checked in two ways, both in scratch folders outside the
 repository. You can repeat any mutant run with the ``.cmd`` file beside its log in
@@ -554,9 +555,9 @@ repository. You can repeat any mutant run with the ``.cmd`` file beside its log 
 First, the bench was compiled against the command's mutant netlist
 (``mutants/mutated.v``) with the command's own Verilator line, and the twelve
 runs were repeated with ``+signoff_mutant=N`` and the command's other plusargs.
-All 48 runs of mutants 8, 9, 92 and 104 ended in ``BENCH PASS``. The same
-twelve runs with mutant 3 (a bit of the pop count inverted, which the check
-catches) all ended in ``BENCH FAIL``.
+All 48 runs of these four mutants ended in ``BENCH PASS``. The same
+twelve runs with a mutant that inverts a bit of the pop count, which the check
+catches, all ended in ``BENCH FAIL``.
 
 Second, a lockstep simulation ran three copies of the block side by side: the
 RTL, the command's mutant netlist, and a copy of rtl/ with the same change made
@@ -584,25 +585,25 @@ it is not part of the testbench. Each mutant was run with seeds 1, 2 and 3 for
      - 123,668, 13,990
    * - cycles with a CONFIG or reserved opcode in S3
      - 118,443
-   * - output differences, mutants 8, 9, 92 and 104
+   * - output differences, the four survivors
      - 0 in every run, for both the netlist and the hand copy
-   * - output differences, mutant 3 of the netlist with seed 1 over 200,000
+   * - output differences, the pop count mutant of the netlist with seed 1 over 200,000
        cycles
      - 189,759 cycles
 
 Coverage
 --------
 
-The latest coverage run (``signoff run signoff/llc_tag.toml -j 6 --only
-lock,design,bench,coverage,mutants``) reached 100% of lines (589 of 589) and 99.1%
-of branches (217 of 219). The two arms not taken are the counts of an event in the
+The latest coverage run (``signoff run signoff/llc_tag.toml -j 5 --only
+lock,design,bench,coverage,mutants`` at commit c3a5f34) reached 100% of lines (595
+of 595) and 99.2% of branches (236 of 238). The two arms not taken are the counts of an event in the
 clearing cycle of a counter (``config_regs.sv`` lines 131 and 132), which no
 stimulus at the ports reaches, as the section on release 1.1 explains.
 
 Listed misses
 -------------
 
-All twelve runs pass against the RTL. Mutants 8, 9, 92 and 104 of the mutants
+All twelve runs pass against the RTL. Mutants 10, 11, 93 and 106 of the mutants
 check survive, as the command counts them. They are listed here as misses of
 the check, although neither the arguments nor the runs in the section on mutants
 found an output that they change.
@@ -610,14 +611,11 @@ found an output that they change.
 Release 1.1: counter clear
 --------------------------
 
-``eco/eco1/testbench.patch`` gives the model and the testbench the clear of
-release 1.1, and ``make eco1-sources`` applies it to a copy under
-``build/eco1/src/``. The model clears a counter on a CONFIG write to it, whatever
+The model clears a counter on a CONFIG write to it, whatever
 the data, after reading the value that the response carries. Because the model
 takes operations in acceptance order, the CONFIG order of the clear follows, and
-every CONFIG response of every run is compared against it. The new cases are
-appended to three runs, so the 1.0 stimulus and every figure of the bench are
-unchanged.
+every CONFIG response of every run is compared against it. The cases of the clear
+are appended to three runs.
 
 .. list-table::
    :header-rows: 1
@@ -644,31 +642,26 @@ unchanged.
        corrected error from the operations just before it. Both counters read 0
        after the sweep and count from zero again.
 
-The twelve runs took 13.9 s of RTL simulation in the sign-off run of run 009,
-against 1.4 s for 1.0 in run 008, because of the two saturations. With the patched bench on the 1.0 RTL, the ``config``, ``errors``
-and ``reset_edge`` runs fail (for example ``config cycle=6466: expected
-value=00000006, observed 0000000d``), and the other nine pass.
+With these cases, the 1.0 RTL fails the ``config``, ``errors`` and ``reset_edge``
+runs (for example ``config cycle=6466: expected value=00000006, observed
+0000000d``, run 009), and passes the other nine.
 
 Coverage of the 1.1 RTL reaches 100% of lines and 99.1% of branches. The two arms
 not taken are the counts of an event in the clearing cycle
 (``config_regs.sv`` lines 131 and 132). No stimulus at the ports puts an event in
 that cycle: a CONFIG applies in S4, where only the CONFIG itself stands, and the
-four-cycle guard keeps a newer operation out of S1. The mutants check catches 28
-of 30 and 18 of 20. The one mutant drawn in the clear (``clear_skips`` stuck at 1)
-is caught, and the survivors are mutants 8, 9, 92 and 104 of 1.0. The uncorrectable
+four-cycle guard keeps a newer operation out of S1. In run 009 the one mutant
+drawn in the clear (``clear_skips`` stuck at 1) was caught. The uncorrectable
 half of ERROR_COUNTS is cleared only from small counts, because saturating it too
 would take another 525,000 cycles.
 
 Release 1.2: dead marking and corrected write-back
 --------------------------------------------------
 
-``eco/eco2/testbench.patch`` gives the model and the testbench the behaviour of
-release 1.2, and ``make eco2-sources`` applies it after the patches of 1.1 to a copy
-under ``build/eco2/src/``. In the model a READ_UNIQUE hit takes age 0 whatever the
-verdict. The model already wrote back every corrected way, so the erratum of 1.0 and
-1.1 was never seen: no earlier case made a dead hit on a corrected way at age 3
-with its state unchanged. The new cases are appended to two runs, each in sets of
-its own, so the 1.1 stimulus and every figure of the bench are unchanged.
+In the model a READ_UNIQUE hit takes age 0 whatever the verdict. The model writes
+back every corrected way, and before these cases no case made a dead hit on a
+corrected way at age 3 with its state unchanged, so the erratum of 1.0 and 1.1 was
+not seen. The cases are appended to two runs, each in sets of its own.
 
 Ages are not seen at the ports. A case shows an age through the victim of a later
 fill to the full set, and a write that changes nothing through where an armed
@@ -697,8 +690,8 @@ injection lands.
        READ_UNIQUE. A dead READ_UNIQUE on an exclusive line at age 0 changes
        nothing, so an armed injection must stay for the next WRITEBACK.
 
-With the patched bench on the 1.1 RTL, the ``forward``, ``errors`` and ``train`` runs
-fail and the other nine pass:
+With these cases the 1.1 RTL fails the ``forward``, ``errors`` and ``train`` runs
+and passes the other nine (run 010):
 
 .. list-table::
    :header-rows: 1
