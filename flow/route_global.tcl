@@ -20,11 +20,12 @@ load_parasitics global_routing
 report_corners 5_groute_before
 
 # Repair what the routed parasitics show, and reroute the nets that moved.
-# Slew is repaired to 10% under the limit, because extraction after detailed
-# routing read up to 5.5% more than global routing on 11 pins (runs/004).
+# Slew is repaired to 20% under the limit, because extraction after detailed
+# routing read up to 5.5% more than global routing on 11 pins (runs/004), and
+# 331 ps on a placement buffer's far load that repair had left (runs/014).
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 set before_hold [instance_names]
