@@ -90,11 +90,13 @@ signoff/llc_tag_eco2.toml compares them under ``[[rebuilt]]``.
 Rebuilding the three releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` builds 1.0 (``make final``), then 1.1 from it (``make eco1``), then
-1.2 from that (``make eco2``), one at a time, and only then runs the three
-sign-offs side by side at 5 threads each, each with its views before and its own
-checks after. Every OpenROAD stage runs at 8 threads. A failed build stops the run
-before any sign-off starts.
+At commit dfa873b, ``make signoff`` builds 1.0 (``make final``), then 1.1 from it
+(``make eco1``), then 1.2 from that (``make eco2``), one at a time, and only then
+runs the three sign-offs side by side at 5 threads each, each with its views before
+and its own checks after. Every OpenROAD stage runs at 8 threads. A failed build
+stops the run before any sign-off starts. From release 1.3 on, ``rtl/`` holds the
+1.2 RTL, the ECO patches no longer apply to it, and ``make signoff`` builds only
+the layout of 1.3.
 
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~
