@@ -193,6 +193,8 @@ def main():
         # bench and netlist in Verilator
         (folder / "main.cpp").write_text(MAIN)
         sources = [options.models] + [root / "macros" / f"{macro}.sv" for macro in netlist_sim.MACROS] + [netlist]
+        # The bench reads the queue depth from the design's package.
+        sources += [root / path for path in design["files"] if path.endswith("_pkg.sv")]
         sources += [root / path for path in bench_files]
         for path in sources:
             if not Path(path).exists():
