@@ -11,28 +11,28 @@
      - Skew (ps)
    * - tag macros
      - 14
-     - 275.1
-     - 314.6
-     - 39.5
+     - 271.7
+     - 317.7
+     - 46.0
    * - weight tables
      - 12
-     - 297.5
-     - 330.6
-     - 33.1
+     - 294.6
+     - 313.5
+     - 18.8
    * - sampler macros
      - 3
-     - 282.7
-     - 293.1
-     - 10.4
+     - 274.0
+     - 300.0
+     - 26.0
    * - flip-flops
-     - 4807
-     - 273.7
-     - 336.8
-     - 63.1
+     - 5308
+     - 292.6
+     - 346.6
+     - 53.9
    * - all sinks
-     - 4836
-     - 273.7
-     - 336.8
-     - 63.1
+     - 5337
+     - 271.7
+     - 346.6
+     - 74.9
 
-4763 of 4807 flip-flops (99.1%) take their clock through at least one clock gate.
+5259 of 5308 flip-flops (99.1%) take their clock through at least one clock gate.
