@@ -43,18 +43,17 @@ Figures
 -------
 
 The figures below are from the project's clock check (``make check-clock-tree``)
-on the routed database of run 007 (RTL commit f70a121, flow commit 449111b, built
-from an empty folder), after the ECO round, in the ``func`` mode at the slow corner
-with extracted parasitics. Insertion delay is the latest arrival at a sink, and
-skew is the spread of arrivals over the group. The file below is copied from the
-check's output.
+on the routed database of run 014 (release 1.3, flow commit 4dc6772, built from
+an empty folder), in the ``func`` mode at the slow corner with extracted
+parasitics. Insertion delay is the latest arrival at a sink, and skew is the
+spread of arrivals over the group. The file below is copied from the check's
+output.
 
-Both limits are met: 336.8 ps of insertion against 350 ps, and 63.1 ps of skew
-against 80 ps over flops and macro clock pins. The flops span 273.7 to 336.8 ps,
-and the latest of them, a sampler region and the capture registers of way 10, end
-within 0.3 ps of each other. The tag macros arrive between 275.1 and 314.6 ps, the
-weight tables between 297.5 and 330.6 ps and the sampler macros between 282.7 and
-293.1 ps. 4,763 of 4,807 flip-flops (99.1%) take their clock through at least one
-clock gate.
+Both limits are met: 346.6 ps of insertion against 350 ps, and 74.9 ps of skew
+against 80 ps over flops and macro clock pins. The flops span 292.6 to 346.6 ps.
+The tag macros arrive between 271.7 and 317.7 ps, the weight tables between 294.6
+and 313.5 ps and the sampler macros between 274.0 and 300.0 ps, so the early tag
+macros set the skew. 5,259 of 5,308 flip-flops (99.1%) take their clock through at
+least one clock gate.
 
 .. include:: clock_figures.rst

@@ -100,16 +100,16 @@ functional mode and at 100 MHz in the scan shift mode. Inside the block it drive
 four unit clock gates, the stage gates below them and a tree of SLVT buffers, as
 doc/clock.rst describes.
 
-On the layout of run 007 (RTL commit f70a121, flow commit 449111b), the clock
-reaches the block's sinks between 273.7 and 336.8 ps after the ``clk`` pin, in the
-functional mode at the slow corner with extracted parasitics. That is 336.8 ps of
-insertion delay against the limit of 350 ps, and 63.1 ps of skew over flops and
+On the layout of run 014 (release 1.3, flow commit 4dc6772), the clock reaches
+the block's sinks between 271.7 and 346.6 ps after the ``clk`` pin, in the
+functional mode at the slow corner with extracted parasitics. That is 346.6 ps of
+insertion delay against the limit of 350 ps, and 74.9 ps of skew over flops and
 macro clock pins against 80 ps. doc/clock.rst gives the figures for each group of
-sinks. The worst clock-pin edge is 27.8 ps at the typical corner (limit 60 ps).
+sinks. The worst clock-pin edge is 26.6 ps at the typical corner (limit 60 ps).
 
 The port budgets count from the mean arrival at the block's registers. The
-sign-off run of run 007 measured that mean as follows, with the 530 registers at
-the ports within 35.4 ps of it at SS (limit 50 ps).
+sign-off run of run 014 measured that mean as follows, with the 1,024 registers
+at the ports within 20.1 ps of it at SS (limit 50 ps).
 
 .. list-table::
    :header-rows: 1
@@ -117,11 +117,11 @@ the ports within 35.4 ps of it at SS (limit 50 ps).
    * - Corner
      - Mean clock arrival at the registers
    * - SS
-     - 293.0 ps
+     - 294.4 ps
    * - TT
-     - 225.8 ps
+     - 228.0 ps
    * - FF
-     - 189.6 ps
+     - 192.0 ps
 
 You must balance the chip's clock tree so that the registers of the mesh stop,
 miss handling and the data arrays are clocked at the same time as the block's
@@ -196,7 +196,7 @@ M8 strap crosses an M7 strap of the block. The M8 straps are taken every 20 um f
 y = 10 um, which gives 13 feed points on each strap and 507 for each net
 (signoff/llc_tag.sources.toml, written by ``make ir-sources``). The SRAM macros are
 counted at 4 mW for a tag macro, 2 mW for a weight table and 3 mW for a sampler
-macro. On the layout of run 007 the sign-off run measured these drops:
+macro. On the layout of run 014 the sign-off run measured these drops:
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ macro. On the layout of run 007 the sign-off run measured these drops:
      - Limit
      - Worst point
    * - VDD
-     - 1.41% (9.9 mV)
+     - 1.42% (9.9 mV)
      - 3% (21 mV at 0.7 V)
      - weight table 1, near x = 119 um, y = 19 um
    * - VSS
@@ -244,10 +244,10 @@ Scan
 ----
 
 Every flip-flop is a scan flop on one of 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``, stitched in placement order. On the layout of run 007 the 4,807
-flip-flops form chains of 300 or 301. The kit's scan flop has only an inverted
-output, so a chain inverts once for every flop. The chains of 301 flops (2, 4, 6,
-9, 11, 13 and 15) therefore invert the shifted data, and the chains of 300 do not.
+``scan_out[i]``, stitched in placement order. On the layout of run 014 the 5,308
+flip-flops form chains of 331 or 332. The kit's scan flop has only an inverted
+output, so a chain inverts once for every flop. The chains of 331 flops (0, 4, 8
+and 12) therefore invert the shifted data, and the chains of 332 do not.
 Placement writes each chain's flops in shift order, with its count of inversions,
 to ``scan_chains.txt`` beside the placed database (``build/flow/``), and
 ``make views`` copies it to ``llc_tag_scan_chains.txt`` among the views.
@@ -320,9 +320,9 @@ functional constraints with these changes:
 
 The SRAM macros have only a typical timing view, which every corner takes.
 
-The views in views/ were written by ``make views`` from the layout of run 007. In
-the Liberty views the clock reaches the block's registers between 240.4 and
-309.3 ps at SS and between 158.4 and 207.7 ps at FF, and that insertion is part of
+The views in views/ were written by ``make views`` from the layout of run 014. In
+the Liberty views the clock reaches the block's registers between 242.8 and
+318.9 ps at SS and between 158.3 and 214.5 ps at FF, and that insertion is part of
 every arc: 163 outputs have a clock-to-output arc and 144 inputs a setup and hold
 check. The 24 ports without an arc are the reserved and ignored bits of
 ``req_flit`` and ``fill_data`` and the two constant bits of ``victim_data``.
@@ -330,7 +330,7 @@ check. The 24 ports without an arc are the reserved and ignored bits of
 The project's integration check (``make check-integration``) reads the LEF and the
 SS and FF views into a fresh session, instantiates the block in a wrapper, clocks
 the neighbours at the block's mean arrival and times every port with its budget.
-On the views of run 007 it reported these worst slacks in the functional mode, in
+On the views of run 014 it reported these worst slacks in the functional mode, in
 ps:
 
 .. list-table::
@@ -342,45 +342,45 @@ ps:
      - Output setup
      - Output hold
    * - mesh stop, SS
-     - 60.6
-     - 63.4
-     - 260.8
-     - 132.1
+     - 45.5
+     - 73.2
+     - 273.5
+     - 96.0
    * - miss handling, SS
-     - 89.8
-     - 55.6
-     - 43.7
-     - 219.1
+     - 80.8
+     - 23.5
+     - 30.0
+     - 182.5
    * - data-bank command, SS
      - none
      - none
-     - 270.0
-     - 184.1
+     - 274.4
+     - 184.6
    * - clock, reset and test, SS
-     - 139.3
-     - 18.0
-     - 139.8
-     - 90.9
+     - 160.9
+     - 28.0
+     - 153.5
+     - 69.7
    * - mesh stop, FF
-     - 262.3
-     - 21.9
-     - 382.5
-     - 58.7
+     - 215.5
+     - 27.9
+     - 385.6
+     - 36.9
    * - miss handling, FF
-     - 234.4
-     - 24.3
-     - 220.5
-     - 112.7
+     - 205.6
+     - 11.3
+     - 214.4
+     - 91.8
    * - data-bank command, FF
      - none
      - none
-     - 417.0
-     - 94.9
+     - 410.4
+     - 94.6
    * - clock, reset and test, FF
-     - 290.9
-     - 11.1
-     - 302.2
-     - 30.9
+     - 304.9
+     - 19.0
+     - 288.7
+     - 22.0
 
 These figures count on your clock being propagated: with an ideal clock the timer
 takes the block's clock-tree delay off every arc. On the layout of run 005 the

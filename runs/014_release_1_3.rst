@@ -97,3 +97,100 @@ The slew miss is repaired before routing instead: the repair after global
 routing now aims 20% under the slew limit, up from 10%
 (``flow/route_global.tcl``), so that the fill stage has no violation and the ECO
 round does not run.
+
+Layout of record
+----------------
+
+Commit 4dc6772, rebuilt by ``make final`` from the global route of the second
+layout (stages from ``5_groute`` on, 01:28 to 01:48 at 8 threads). Global routing
+had no overflow, and after fill no pin broke a slew, capacitance or fanout limit,
+so the ECO round did not run:
+
+.. code-block:: text
+
+   5_groute: slow setup wns -11.8 ps tns -45.0 ps, hold wns 33.9 ps tns 0.0 ps
+   6_fill: slow setup wns 14.0 ps tns 0.0 ps, hold wns 26.6 ps tns 0.0 ps
+   6_fill: fast setup wns 203.3 ps tns 0.0 ps, hold wns 2.6 ps tns 0.0 ps
+   eco: 0 slew, capacitance and fanout violations
+
+The GDS has 166,389,380 bytes (SHA-256 2b34866512d898b8…). ``make views`` and
+``make views-commit`` rewrote the three Liberty views, and the LEF came out
+unchanged. ``make signoff SIGNOFF_FLAGS=--record`` then ran the sign-off at
+8 threads (about 31 minutes) and the own checks in the same build:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1288 s
+   PASS  electrical   13 of 13 items passed, 1287 s
+   PASS  clocks       10 of 10 items passed, 1644 s
+   PASS  routing      6 of 6 items passed, 1827 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS llc_tag: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   own checks passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (run 012)
+     - 1.3 (this run)
+   * - Setup, ``func``, SS / TT / FF (ps)
+     - +40.7 / +171.2 / +226.6
+     - +14.0 / +147.2 / +202.5
+   * - Hold, SS / TT / FF (ps)
+     - +21.7 / +14.9 / +8.1
+     - +24.9 / +18.2 / +2.6
+   * - Worst slew (limit 320 ps)
+     - 285.3 ps at FF
+     - 302.4 ps at SS (``_36201_/C1``)
+   * - Clock insertion and skew (``check-clock-tree``)
+     - 337.6 ps, 64.1 ps
+     - 346.6 ps, 74.9 ps
+   * - Port registers from the mean arrival, SS
+     - 36.1 ps
+     - 20.1 ps (1,024 registers)
+   * - Static IR drop, VDD and VSS
+     - 1.41%, 2.17%
+     - 1.42%, 2.18%
+   * - Power, workload
+     - 144.15 mW
+     - 145.82 mW
+   * - Cells after synthesis (``synth_cells``)
+     - 24,983
+     - 27,003
+   * - Cell area, utilization at the floorplan
+     - 4,623.5 um2, 53.03%
+     - 4,983.4 um2, 53.35%
+   * - Flip-flops, scan chains
+     - 4,807, 300 or 301
+     - 5,308, 331 or 332
+   * - SLVT share, hold-buffer share, idle power share
+     - 12.06%, 5.44%, 12.64%
+     - 9.32%, 5.25%, 10.88%
+   * - Spare islands, spares, worst distance
+     - 57, 570, 20.0 um
+     - 59, 590, 23.05 um
+   * - Lookup interval, with fills (bench)
+     - 3.99 cycles (four places)
+     - 2 cycles
+
+The own-check run first failed ``check-idle-power`` as unable to run, because the
+bench now reads the queue depth from ``llc_tag_pkg`` and the check compiled the
+bench with the netlist alone. The check now adds the design's package, and passed
+with 10.88% (commit b040563).
+
+Not checked
+-----------
+
+- Hold at FF has 2.6 ps, on a write-data pin of a tag macro, against 8.1 ps in
+  1.2; clock insertion is 3.4 ps under its limit.
+- The ECO round with its DRT-1231 retry did not give a clean route, and the round
+  did not run on the layout of record, so it is still untried on a routed 1.3
+  database.
+- No release run (``signoff run signoff/llc_tag.toml --release``) was made on
+  this layout.
+- The DRC deck ran on the windows that sign-off chose, and LVS traced metal and
+  vias to the cells' pins without extracting devices, since the kit has no LVS
+  deck. The SRAM macros are black boxes in both.
+- The rewrite of c3a5f34 is proven equal by Yosys for every register's next state
+  in the three modules, and the four readies and valids only by the bench.

@@ -301,6 +301,36 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 0 markers on changed nets
      - as run 012
      - 013
+   * - 1.3, first layout, eight-place queues
+     - 11937bc
+     - ECO round after fill
+     - -26.4
+     - -350.0
+     - +5.2 (FF)
+     - 0
+     - 0 routing violations; 352 ps slew after the round
+     - 4,984.0 um2 cells
+     - 014
+   * - 1.3, second layout, pops entered last
+     - c3a5f34
+     - ECO round stopped (DRT-1231, then 107 violations with a retry)
+     - +15.7 (fill)
+     - 0
+     - +4.2 (FF, fill)
+     - 0
+     - stopped
+     - not read
+     - 014
+   * - 1.3, layout of record, sign-off (``--record``)
+     - 4dc6772
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +14.0
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 routing violations, deck clean on 233 windows
+     - 4,983.4 um2 cells
+     - 014
 
 RTL freeze is declared at commit f70a121, after the clock-tree run of record 003.
 An RTL change after it needs a reason from a report, a review or a failing test.
