@@ -1,6 +1,44 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of the 1.2 RTL, built from synthesis, with eight places
+in the response and victim queues instead of four. While ``rsp_ready`` and
+``victim_ready`` are high, requests and fills together are accepted at one every
+two cycles, whatever the mix (doc/interface.rst, "Timing of each operation").
+With four places, a stream of fills was accepted at one every 3.99 cycles and READ
+misses answered by their fills at one every 2.99, so 1.0, 1.1 and 1.2 miss the
+sustained lookup interval. The logic of the 1.1 and 1.2 ECOs is in ``rtl/``, and
+detailed placement adds 59 spare islands (doc/spare_islands.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - RTL commit
+     - c3a5f34
+   * - Flow commit of the layout
+     - 4dc6772
+   * - Layout (GDS), 166,389,380 bytes, SHA-256
+     - 2b34866512d898b8a43d947d84052153763b583d2a934466f4d913d14db7cbe8
+   * - Sign-off verdict
+     - SIGNOFF PASS, 29 checks passed (``make signoff SIGNOFF_FLAGS=--record``,
+       run 014)
+   * - Project's own checks (``make own-checks``)
+     - all nine pass on the same build, the spare distance among them
+   * - Release bars (``signoff run signoff/llc_tag.toml --release``)
+     - not yet run
+   * - Rows left in ``signoff/pending``
+     - none for ``llc_tag``; the lookup interval of ``llc_tag_eco1`` and
+       ``llc_tag_eco2``
+
+The hand-off files are those of 1.0 below, written by ``make views`` from the 1.3
+layout. The LEF is unchanged from 1.0, since outline and pins are, and the three
+Liberty views in ``views/`` are those of 1.3.
+
 Release 1.2
 -----------
 
