@@ -4,7 +4,7 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 is a new layout of the 1.2 RTL, built from synthesis, with eight places
+Release 1.3 is commit 169cee4. It is a new layout of the 1.2 RTL, built from synthesis, with eight places
 in the response and victim queues instead of four. While ``rsp_ready`` and
 ``victim_ready`` are high, requests and fills together are accepted at one every
 two cycles, whatever the mix (doc/interface.rst, "Timing of each operation").
@@ -30,7 +30,8 @@ detailed placement adds 59 spare islands (doc/spare_islands.rst).
    * - Project's own checks (``make own-checks``)
      - all nine pass on the same build, the spare distance among them
    * - Release bars (``signoff run signoff/llc_tag.toml --release``)
-     - not yet run
+     - SIGNOFF PASS, 30 checks passed, ``record`` included, on commit 169cee4,
+       whose README first names release 1.3 (run 014)
    * - Rows left in ``signoff/pending``
      - none for ``llc_tag``; the lookup interval of ``llc_tag_eco1`` and
        ``llc_tag_eco2``

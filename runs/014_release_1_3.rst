@@ -179,6 +179,17 @@ bench now reads the queue depth from ``llc_tag_pkg`` and the check compiled the
 bench with the netlist alone. The check now adds the design's package, and passed
 with 10.88% (commit b040563).
 
+Release run
+-----------
+
+``signoff run signoff/llc_tag.toml --release -j 8`` on commit 169cee4, whose
+README first names release 1.3, on the same build (03:07 to 03:42):
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS llc_tag: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Not checked
 -----------
 
@@ -187,8 +198,6 @@ Not checked
 - The ECO round with its DRT-1231 retry did not give a clean route, and the round
   did not run on the layout of record, so it is still untried on a routed 1.3
   database.
-- No release run (``signoff run signoff/llc_tag.toml --release``) was made on
-  this layout.
 - The DRC deck ran on the windows that sign-off chose, and LVS traced metal and
   vias to the cells' pins without extracting devices, since the kit has no LVS
   deck. The SRAM macros are black boxes in both.

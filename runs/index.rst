@@ -331,6 +331,16 @@ One row for each run that decided something. Slack is at the slow corner in the
      - 0 routing violations, deck clean on 233 windows
      - 4,983.4 um2 cells
      - 014
+   * - 1.3, release run (``--release``), release 1.3
+     - 169cee4
+     - sign-off, SIGNOFF PASS (30 checks, ``record`` included)
+     - +14.0
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 routing violations, deck clean on 233 windows
+     - as the record run
+     - 014
 
 RTL freeze is declared at commit f70a121, after the clock-tree run of record 003.
 An RTL change after it needs a reason from a report, a review or a failing test.

@@ -31,9 +31,10 @@ The whole sign-off run (`make signoff SIGNOFF_FLAGS=--record` at commit
 antenna, levels, faults and record not applicable, and every own check passed in
 the same build. Its GDS has 166,389,380 bytes (SHA-256 2b34866512d898b8…).
 `signoff/pending` holds only the lookup-interval miss of the 1.1 and 1.2
-configurations, which keep four places. No release run (`--release`) has been
-made on 1.3. The figures below are from run 014, at commits c6cb53c (record) and
-68ca01b (documents).
+configurations, which keep four places. The release run (`signoff run
+signoff/llc_tag.toml --release`) on commit 169cee4, whose README first names
+release 1.3, ended SIGNOFF PASS with 30 checks, `record` included: release 1.3 is
+commit 169cee4. The figures below are from run 014.
 
 Releases 1.0 (commit 8cbaddb), 1.1 (commit 89db82d) and 1.2 (commit 5870589) stay
 as released. They build and sign off at commit dfa873b, and their erratum and
@@ -82,8 +83,6 @@ figure `synth_cells` of runs/005), and the limit is held at twice that.
   four victim places. `signoff/pending` lists it for `llc_tag_eco1` and
   `llc_tag_eco2`. At this commit `signoff/llc_tag.toml` signs off 1.3, so 1.0
   has no row.
-- No release run (`signoff run signoff/llc_tag.toml --release`) has been made on
-  the 1.3 layout, so 1.3 is not yet named by a release commit.
 - The sign-off of record was run with the layout already built in the build
   folder (`make final`, then `make signoff`); no single `make signoff` from an
   empty folder at the final commit has run. The build folder started empty, with
