@@ -313,8 +313,10 @@ and it could not give the required rate.
        its fill were accepted at one every three cycles, and a stream of fills at
        one every four, against the required one every two.
      - serious
-     - Both queues hold eight places. When a ready is loaded, the operations in
-       flight keep at most six victim places, so a fill always finds its two.
+     - Both queues hold eight places. While ``rsp_ready`` and ``victim_ready``
+       stay high from a cycle in which both queues are empty, the operations in
+       flight keep at most six victim places when a ready is loaded, so no ready
+       is held low for room (doc/interface.rst, "Timing of each operation").
      - the three fill-rate cases of the ``contend`` run and the lookup interval
        of the ``workload`` run, both failing with four places
        (doc/verification.rst)

@@ -161,8 +161,9 @@ transaction ID of its miss and echo the bypass bit and insertion age that the mi
 response gave. Miss handling must take victim records whether or not it can send a
 fill. A fill needs two free places in the eight-entry victim queue before it is
 accepted, so a ``victim_ready`` that waits for ``fill_ready`` can stop both
-channels. While ``victim_ready`` and ``rsp_ready`` are high, a fill never waits for
-a place, and requests and fills together are accepted at one every two cycles.
+channels. The rate at which requests and fills are accepted, and the conditions
+under which no ready is held low for room, are given in doc/interface.rst, "Timing
+of each operation".
 
 The line that a fill evicts leaves as a victim record of cause 0 with its state,
 whether it is clean or dirty. A record of cause 1 is a dirty line that an

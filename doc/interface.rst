@@ -601,10 +601,11 @@ does not use is returned at its E5, or at E6 for a fill's second place. A place 
 is returned at an edge, or freed by a transfer at that edge, counts for the ready
 loaded at the same edge.
 
-While ``rsp_ready`` and ``victim_ready`` are high, the operations in flight keep at
-most six victim places when a ready is loaded, so no ready is held low for room.
-The block then accepts one request or fill every two cycles for as long as either
-is waiting, whatever the mix.
+While ``rsp_ready`` and ``victim_ready`` stay high from a cycle in which both
+queues are empty, the operations in flight keep at most six victim places when a
+ready is loaded, so no ready is held low for room. The block then accepts one
+request or fill every two cycles for as long as either is waiting, apart from the
+clearing sweep and the four cycles after a CONFIG.
 
 Counted from the accepting edge E0 of an uncontended operation:
 

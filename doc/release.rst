@@ -4,13 +4,13 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 is commit 169cee4. It is a new layout of the 1.2 RTL, built from synthesis, with eight places
-in the response and victim queues instead of four. While ``rsp_ready`` and
-``victim_ready`` are high, requests and fills together are accepted at one every
-two cycles, whatever the mix (doc/interface.rst, "Timing of each operation").
-With four places, a stream of fills was accepted at one every 3.99 cycles and READ
-misses answered by their fills at one every 2.99, so 1.0, 1.1 and 1.2 miss the
-sustained lookup interval. The logic of the 1.1 and 1.2 ECOs is in ``rtl/``, and
+Release 1.3 is commit 169cee4. It is a new layout of the 1.2 RTL, built from
+synthesis, with eight places in the response and victim queues instead of four.
+The rate at which requests and fills are accepted, and its conditions, are given
+in doc/interface.rst, "Timing of each operation". Releases 1.0, 1.1 and 1.2 have
+four places, with which a stream of fills is accepted at one every 3.99 cycles and
+READ misses answered by their fills at one every 2.99, so they miss the sustained
+lookup interval. The logic of the 1.1 and 1.2 ECOs is in ``rtl/``, and
 detailed placement adds 59 spare islands (doc/spare_islands.rst).
 
 .. list-table::

@@ -18,11 +18,11 @@ doc/layout_eco1.png and doc/layout_eco2.png show the ECO layouts of 1.1 and 1.2.
 ## Status
 
 This is release 1.3 of `llc_tag`, a new layout from synthesis. Its RTL is that of
-1.2 with eight places, up from four, in the response and victim queues, so that
-requests and fills together are accepted at one every two cycles while the
-receivers take what is offered (doc/interface.rst, "Timing of each operation").
-With four places a stream of fills was accepted at one every 3.99 cycles and READ
-misses with their fills at one every 2.99 (doc/verification.rst). The patches of
+1.2 with eight places, up from four, in the response and victim queues. The rate
+at which requests and fills are accepted, and its conditions, are given in
+doc/interface.rst, "Timing of each operation". Releases 1.0 to 1.2 have four
+places, and with them a stream of fills is accepted at one every 3.99 cycles and
+READ misses with their fills at one every 2.99 (doc/verification.rst). The patches of
 the 1.1 and 1.2 ECOs are folded into `rtl/` and the bench, and placement adds the
 spare islands that 1.1 designed in.
 
