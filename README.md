@@ -92,7 +92,13 @@ figure `synth_cells` of runs/005), and the limit is held at twice that.
 These weaknesses stand and are listed where they are checked:
 
 - Hold at FF has 2.6 ps of slack, on a tag macro's write data, and clock insertion
-  is 3.4 ps under its limit (runs/014).
+  is 3.4 ps under its limit (runs/014). `signoff help closing` gives 4 to 6 ps by
+  which hold inside a block read worse in a top's flat timing than alone, more
+  than this margin.
+- The rate of one acceptance every two cycles is checked only from empty queues
+  with both receivers ready (the three fill-rate cases); no bench case checks the
+  readies held low for room just after a stall, which the place rule of
+  doc/interface.rst gives.
 - The ECO round on the routed database stopped on DRT-1231 on the second 1.3
   layout; a retry did not give a clean route and was taken out, so a stop still
   fails the round. The layout of record needed no round (runs/014).
